@@ -1,0 +1,42 @@
+# Synthesis, layout, simulation and equivalence tools
+
+SYNTH_TOOL := gatesyn
+PNR := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis runs on four threads, the other tools on two
+SYNTH_THREADS ?= 4
+FLOW_THREADS ?= 2
+EQUIV_THREADS ?= 2
+EQUIV_WALL_S ?= 3600
+PNR_FLAGS := -no_init -no_splash -threads $(FLOW_THREADS)
+
+# Synthesize one level into its folder
+# $(1) top, $(2) constraints, $(3) folder, $(4) black boxes, $(5) reset ports, $(6) 1 to keep units apart
+define synthesize
+	@mkdir -p $(3)
+	@echo "synthesize $(1) with $(2) into $(3)"
+	@SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_RESETS="$(5)" \
+	SYNTH_KEEP_UNITS=$(6) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-046|Warning" $(3)/synth.log || true
+endef
+
+# Prove a synthesized netlist equal to the RTL
+# The checker refuses inputs in its own folder and paths through links, so it
+# runs in the real folder with its inputs one level below.
+# $(1) top, $(2) synthesis folder, $(3) work folder, $(4) clocks
+define prove_equal
+	@echo "prove $(2)/synth.v equal to the RTL of $(1) in $(3)"
+	@rm -rf $(3)
+	@mkdir -p $(3)/in
+	@cp $(2)/synth.v $(3)/in/net.v
+	@cp -r $(2)/stages $(3)/in/stages
+	@$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions \
+	    --findings $(3)/in/ref.found -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	@python3 tools/eqcheck_job.py --top $(1) --clocks "$(4)" --constant scan_en=0 \
+	    --findings $(3)/in/ref.found --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+	    $(SLOW_LIBS) > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml
+endef
