@@ -1,0 +1,68 @@
+# Opuwo-WDB build
+
+BUILD := build
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+# Sources, package first
+RTL_FILES := rtl/wdb_pkg.sv $(filter-out rtl/wdb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Slow corner libraries of the three flavors, SRAMs last
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+SYNTH_DIR := $(BUILD)/synth
+CHAN_SDC_FILES := constraints/wdb_chan.func.sdc constraints/environment.sdc
+TOP_SDC_FILES := constraints/opuwo_wdb.func.sdc constraints/opuwo_wdb.async.sdc constraints/environment.sdc
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+.DEFAULT_GOAL := synth
+.PHONY: synth synth-chan synth-top synth-flat counts equiv-chan bench early-chan early-top
+
+# Synthesis of the partition, of the top around it, and of the whole for counting
+synth: synth-chan synth-top
+synth-chan: $(SYNTH_DIR)/wdb_chan/synth.v
+synth-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
+synth-flat: $(SYNTH_DIR)/opuwo_wdb_flat/synth.v
+
+$(SYNTH_DIR)/wdb_chan/synth.v: $(RTL_FILES) $(CHAN_SDC_FILES) tools/synth.tcl
+	$(call synthesize,wdb_chan,constraints/wdb_chan.func.sdc,$(SYNTH_DIR)/wdb_chan,,rst_n,0)
+
+$(SYNTH_DIR)/opuwo_wdb/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+	$(call synthesize,opuwo_wdb,constraints/opuwo_wdb.func.sdc,$(SYNTH_DIR)/opuwo_wdb,wdb_chan,rst_n apb_presetn,0)
+
+$(SYNTH_DIR)/opuwo_wdb_flat/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+	$(call synthesize,opuwo_wdb,constraints/opuwo_wdb.func.sdc,$(SYNTH_DIR)/opuwo_wdb_flat,,rst_n apb_presetn,1)
+
+# Cell counts in all and by unit
+counts: runs/cell_counts.csv
+
+runs/cell_counts.csv: scripts/cell_counts.py $(SYNTH_DIR)/wdb_chan/synth.v $(SYNTH_DIR)/opuwo_wdb/synth.v \
+		$(SYNTH_DIR)/opuwo_wdb_flat/synth.v
+	@python3 scripts/cell_counts.py --libs "$(SLOW_LIBS)" --output $@ --expand u_chan0 \
+	    wdb_chan=$(SYNTH_DIR)/wdb_chan/synth.v opuwo_wdb=$(SYNTH_DIR)/opuwo_wdb/synth.v \
+	    flat=$(SYNTH_DIR)/opuwo_wdb_flat/synth.v:units
+
+# Equivalence of the partition netlist with its RTL
+equiv-chan: $(SYNTH_DIR)/wdb_chan/synth.v
+	$(call prove_equal,wdb_chan,$(SYNTH_DIR)/wdb_chan,$(BUILD)/equiv/wdb_chan,clk)
+
+# Testbench on the RTL, as sign-off runs it
+bench:
+	signoff run signoff/opuwo_wdb.toml --only lock,design,bench --out $(BUILD)/bench/opuwo_wdb
+
+# Constraints of each level against its limits
+# The partition is judged once placed: its scan_out false path matches no path
+# in the synthesized netlist, and only the placed design's open scan inputs show
+# that the chains are still to come. The top is judged on its netlist.
+early-chan: $(CHAN_DIR)/3_place.odb
+	signoff run signoff/wdb_chan.toml --early $(CHAN_DIR)/3_place.def --out $(BUILD)/early/wdb_chan
+
+early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
+	signoff run signoff/opuwo_wdb.toml --early $< --out $(BUILD)/early/opuwo_wdb

@@ -1,0 +1,76 @@
+# Channel partition, functional mode
+
+# Create the core clock
+create_clock -name clk -period 1000 [get_ports clk]
+
+# Hold scan_en low
+# Functional mode keeps every scan mux and clock-gate test enable off.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold scan_in low
+# With scan_en at 0 every scan flop takes D and ignores SI, so no value at
+# scan_in can reach a register. Shift mode times these ports.
+set_case_analysis 0 [get_ports scan_in]
+
+source constraints/environment.sdc
+
+# Budgets count from the mean clock arrival at the partition's registers. Each
+# covers the top's worst delay over the four placements (near or far, R0 or MY),
+# 5% derate and 30 ps between the top's and the partition's mean clock arrival,
+# as derived in Opuwo-WDB partition port budgets.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Core reset and configuration
+# Far partitions get these over the near one: a spine register, three buffers
+# and 249 um of wire take 308 ps, and 353 with derate and skew.
+set reset_and_config [get_ports {rst_n cfg_*}]
+set_input_delay {*}$outside -min 0 $reset_and_config
+set_input_delay {*}$outside -max 400 $reset_and_config
+
+# Lines from the crossbar or the near partition
+# Near partitions get them from the spine in 215 ps, far ones from the near
+# partition's ft_out across the channel in 1000 - 500 - 30 + 2 + 30 = 502 ps.
+set write_path [get_ports {in_valid in_addr in_data in_be ft_in_*}]
+set_input_delay {*}$outside -min 0 $write_path
+set_input_delay {*}$outside -max 600 $write_path
+
+# Feedthrough to the far partition
+# No bit may change until 30 ps after the mean clock arrival, so that a far
+# partition whose clock comes up to 30 ps later still holds its in_* registers.
+# The flop's own clock-to-output delay at FF (42 ps) covers that.
+set_output_delay {*}$outside -min -30 [get_ports ft_out_*]
+set_output_delay {*}$outside -max 500 [get_ports ft_out_*]
+
+# Credits and events to the spine
+# Far partitions send them over the near one to the spine: two buffers and
+# 244 um of wire take 189 ps, the event register and setup 63 and the credit
+# sum 148, so 295 and 384 ps with derate and skew.
+set_output_delay {*}$outside -min 0 [get_ports evt_*]
+set_output_delay {*}$outside -max 400 [get_ports evt_*]
+set_output_delay {*}$outside -min 0 [get_ports in_credit]
+set_output_delay {*}$outside -max 450 [get_ports in_credit]
+
+# Command-scheduler link
+# The top's 500 ps, a port buffer with 20 um of the north strip (48 in, 56 out),
+# derate and skew, so 580 in and 589 out.
+set link_inputs [get_ports {cs_offer_ready cs_launch_*}]
+set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -max 600 $link_inputs
+set link_outputs [get_ports {cs_offer_valid cs_offer}]
+set_output_delay {*}$outside -min 0 $link_outputs
+set_output_delay {*}$outside -max 620 $link_outputs
+
+# PHY write bus and alert
+# The top's 400 ps and the same port buffers, so 480 in and 489 out.
+set_input_delay {*}$outside -min 0 [get_ports phy_alert]
+set_input_delay {*}$outside -max 500 [get_ports phy_alert]
+set_output_delay {*}$outside -min 0 [get_ports phy_wrdata*]
+set_output_delay {*}$outside -max 520 [get_ports phy_wrdata*]
+
+# Cut scan_out
+# The tester reads scan_out only in shift mode, where wdb_chan.shift.sdc times it.
+# The delay marks the port as constrained, and the false path drops the paths
+# from the last flop of each chain, which exist once layout stitches the chains.
+set_output_delay {*}$outside 0 [get_ports scan_out]
+set_false_path -to [get_ports scan_out]

@@ -1,0 +1,25 @@
+# Channel partition, scan shift mode
+
+# Create the shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Hold scan_en high
+# Shift mode selects the scan input of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/environment.sdc
+
+# Budget every port at 4.5 ns
+# The top gives its ports 4 ns of the 10 ns shift period, and its worst path to
+# or from a far partition adds 287 ps with derate and skew.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
+set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max 4500 $inputs
+set_output_delay {*}$outside -min 0 [delete_from_list [all_outputs] [get_ports ft_out_*]]
+set_output_delay {*}$outside -max 4500 [all_outputs]
+
+# Feedthrough to the far partition
+# As in functional mode, no bit may change until 30 ps after the mean.
+set_output_delay {*}$outside -min -30 [get_ports ft_out_*]
