@@ -1,0 +1,188 @@
+================================
+Opuwo-WDB integration notes
+================================
+
+Opuwo-WDB is delivered as one hard block, ``opuwo_wdb``, for each memory
+controller. It sits along the die's south edge with its south side toward the
+four PHYs of its channels and its north side toward the network, the command
+scheduler and the APB. The four channel partitions are inside the block and
+are not placed by you. These notes tell you what the block needs from the
+chip around it. The ports and their rules are in *Opuwo-WDB interface*.
+
+Placing the block
+=================
+
+Place ``opuwo_wdb`` in R0, or in MY if the controller's PHYs run the other
+way. MY swaps the physical positions of channels 0 and 3, and of 1 and 2, but
+not their port names. The block uses every layer up to M9 (M8 and M9 for its
+power mesh), so chip wiring may pass over it only above M9.
+
+Inside the block the four copies of ``wdb_chan`` stand in a row, two on each
+side of the spine that carries the network and APB ports.
+
+.. table:: Partition copies inside the block
+
+   ===========  ============  ====================================
+   Instance     Orientation   Position
+   ===========  ============  ====================================
+   ``u_chan0``  R0            west end, far from the spine
+   ``u_chan1``  R0            west of the spine
+   ``u_chan2``  MY            east of the spine
+   ``u_chan3``  MY            east end, far from the spine
+   ===========  ============  ====================================
+
+Channel C's ``csC_`` pins lie on the north edge above ``u_chanC`` and its
+``phyC_`` pins on the south edge below it, so each PHY and each command
+scheduler link connects straight down or up. The first-cut origins and sizes
+are in *Opuwo-WDB specification*, section Floorplan. The abstract (LEF) is the
+reference for pin positions.
+
+Power feed
+==========
+
+The block's static IR-drop budget assumes that each rail is fed from the chip's
+grid above M9 at sources of pad width (16 um) on the block's M9 straps, with
+feed points at most 50 um apart across the whole block. Point feeds at that
+spacing are not enough for the SRAMs' power density, as *Opuwo-WDB
+specification*, section Power, shows. You must provide this feed or tell the block owners which feed
+you provide, so that the drop can be checked again.
+
+Clocks and resets
+=================
+
+``clk`` (1.0 GHz) and ``apb_pclk`` (100 MHz) are independent. Both must run
+whenever their reset is asserted, because every register resets synchronously
+and each reset passes a two-flop synchronizer in its own domain.
+
+* Hold ``rst_n`` low for at least two ``clk`` periods and ``apb_presetn`` low
+  for at least two ``apb_pclk`` periods. Either may be asserted and released
+  at any time, alone or together, in any order.
+* A core reset need not last an ``apb_pclk`` period. The core keeps asking for
+  its configuration until it has loaded one, so the APB side always answers,
+  however short the reset was.
+* A core reset clears every line. Data still in the buffer is lost, and so are
+  the offers and accepted lines that the command scheduler holds. An APB reset
+  alone loses no data and returns the registers to their reset values.
+
+After either reset ends, the network ports and new offers stay off until the
+configuration has been sent to the core again, for a bounded time given in
+*Opuwo-WDB interface*, section Configuration transfer and resets. You do not
+have to wait for it before driving traffic, because ``nwN_ready`` simply stays
+low until then.
+
+Configuration bring-up
+======================
+
+The reset values give a working block: every channel enabled, a window of 48
+cycles and draining at once. Nothing needs to be programmed before traffic.
+
+To change the configuration, write the channel registers and then read
+``STATUS`` until ``cfg_pending`` is 0. From then on the core uses exactly the
+values that the registers read. A transfer carries all four channels at once,
+and writes that arrive during a transfer are carried by the next one.
+
+* Set ``WINDOW`` no lower than the latency of the PHY's alert (see PHY alert).
+  A write above 48 is refused with ``apb_pslverr``.
+* ``DRAIN_THRESHOLD`` and ``DRAIN_TIMEOUT`` hold lines back to gather merges.
+  Either at 0 drains at once.
+* Clearing ``CTRL.enable`` stops only new first-time offers of that channel.
+  Beats to the channel are taken while its credits last, and then the network
+  port whose head targets that channel waits, which also holds that port's
+  beats for the other channels. If you disable a channel for long, stop sending
+  to it first.
+* A configuration write while ``rst_n`` is low is kept and reaches the core
+  after its reset. A counter read while ``STATUS.core_reset`` is 1 ends at once
+  with ``apb_pslverr``, so a processor never hangs on the block while it holds
+  the core in reset.
+
+Command scheduler
+=================
+
+The command scheduler owns a line from the handshake that accepts its offer to
+the launch of its second burst. The block relies on the scheduler for the
+following.
+
+* Check the parity bit of every offer.
+* Launch only lines that you have accepted, and launch each of the two bursts
+  exactly once after each acceptance. A strobe may share its cycle with the
+  handshake that accepts the line.
+* Launch both bursts of every accepted line in the end. A line with a burst
+  outstanding is never freed, and its credit never returns.
+* Treat a replay offer (replay bit 1) as a new write of the same line. The
+  block keeps at most one line of an address in your hands, so you may order
+  lines freely.
+* Drop every offer and accepted line when ``rst_n`` is asserted, and launch
+  nothing after the core reset that you accepted before it. The simplest way
+  is to reset the scheduler's link state from the same ``rst_n``. A stale
+  launch is caught as a launch error only while its line number is not
+  accepted again. Once the number has been offered and accepted anew, a stale
+  launch would send the new line's data under the old command, and the block
+  cannot see it.
+
+``csC_offer_ready`` may be held low for as long as you need, and an offer that
+is presented stays unchanged until you take it. ``LAUNCH_ERRORS`` counts every
+strobe the block refused, and it should stay 0 in a working system.
+
+PHY alert
+=========
+
+``phyC_alert`` is a level synchronous to ``clk``. In every cycle in which it is
+high, every line of the channel whose data has gone out and whose window is
+still open is sent again. It covers the whole channel, not one line.
+
+* Raise the alert no later than ``WINDOW`` cycles after the cycle in which the
+  failed burst was on the bus (``phyC_wrdata_en`` at 1). Later alerts do not
+  replay the line, because it may already be freed.
+* Lower it again. While the alert stays high no line of the channel is freed,
+  and the channel stops once all its lines are in use.
+* Sample ``phyC_wrdata`` and ``phyC_wrdata_mask`` only when
+  ``phyC_wrdata_en`` is 1. A mask bit of 1 means that the byte must not be
+  written, and the byte is sent as 0.
+
+Scan
+====
+
+The block has 40 scan chains, each with its own pair of ports. Shift with
+``scan_en`` at 1 and both clocks at 10 ns. In functional mode ``scan_en`` must
+be held at 0.
+
+.. table:: Scan chains
+
+   ============  ==============  ===============  =====================
+   Port bits     Clock           Chains           Length
+   ============  ==============  ===============  =====================
+   0 to 31       ``clk``         ``u_chanC``      1,191 flops
+                                 chain k, bit
+                                 8C + k
+   32 to 37      ``clk``         top              about 800 flops
+   38 and 39     ``apb_pclk``    top              a few hundred flops
+   ============  ==============  ===============  =====================
+
+Chain k of partition C uses ``scan_in[8C+k]`` and ``scan_out[8C+k]``, and
+each top chain uses the ``scan_in`` and ``scan_out`` bits of the same number.
+Stitching sets the exact lengths, which the routed netlist shows. Every clock
+gate is open while ``scan_en`` is 1.
+
+Hand-off views
+==============
+
+.. table:: Views delivered for ``opuwo_wdb``
+
+   ======================  ===========================================================
+   View                    Content
+   ======================  ===========================================================
+   GDS                     The whole block, partitions and SRAMs merged.
+   LEF                     Abstract with pins, obstructions up to M9 and power pins.
+   Liberty                 Timing models at SS (0.63 V, 100 C) and FF, func mode.
+   Netlist                 Gate-level Verilog of the routed block, scan included.
+   SPEF                    Extracted parasitics of the top and of each partition.
+   SDC                     Constraints for the func and shift modes, with the clock
+                           crossings and raw-reset bounds.
+   Latency record          Ingress latency of each channel and the launch latency, as
+                           measured by the testbench.
+   ======================  ===========================================================
+
+The SRAM model has a typical view only, so every figure that rests on it (SRAM
+access time and hold, power and IR drop) is an estimate, and the Liberty models
+carry it at both corners. The block's README states whether the delivered
+database is signed off.

@@ -1,0 +1,600 @@
+=========================
+Opuwo-WDB specification
+=========================
+
+Opuwo-WDB is the write data buffer of one GDDR7 memory controller. It takes
+64-byte write lines from two network ports and steers each line by address to
+one of four x8 channels, where it is kept in the channel's line store. Each
+channel offers its lines to the command scheduler. When the scheduler strobes a
+launch, the channel reads one 32-byte burst, appends a CRC-8, encodes it as
+PAM3 symbols (11 bits to 7 symbols) and drives it onto its PHY write bus. A
+line stays in the buffer until its alert window has closed, so that a PHY alert
+can send it again.
+
+The block is built on ASAP7 with a 1.0 GHz core clock. It is a top level with
+one hardened channel partition placed four times. The ports and their
+cycle-exact rules are in *Opuwo-WDB interface*, and the chip team's notes in
+*Opuwo-WDB integration notes*. Sizes called first cut are derived again from
+the first synthesis.
+
+Levels and names
+================
+
+.. table:: Levels, instances and names
+
+   ============================  ==================================================================
+   Item                          Name
+   ============================  ==================================================================
+   Top level                     ``opuwo_wdb`` (module and sign-off level)
+   Channel partition             ``wdb_chan`` (module and sign-off level)
+   Partition instances           ``u_chan0`` (west far), ``u_chan1`` (west near), ``u_chan2``
+                                 (east near, mirrored), ``u_chan3`` (east far, mirrored)
+   Package                       ``wdb_pkg`` with ``LINES``, ``LINE_W``, ``SRAM_DEPTH``,
+                                 ``ADDR_W``, ``DATA_W``, ``BE_W``, ``OFFER_W``, ``SYM_W``,
+                                 ``CHANNELS``
+   Clocks                        ``clk`` (core, 1.0 ns), ``apb_pclk`` (APB, 10 ns, asynchronous)
+   Resets                        ``rst_n`` (core), ``apb_presetn`` (APB), both active low and
+                                 asynchronous at the ports
+   Modes                         ``func`` (``scan_en`` at 0), ``shift`` (``scan_en`` at 1, both
+                                 clocks at 10 ns)
+   Top port prefixes             ``nw0_``, ``nw1_``, ``cs0_`` to ``cs3_``, ``phy0_`` to ``phy3_``,
+                                 ``apb_``, ``scan_``
+   Partition port prefixes       ``in_``, ``ft_in_``, ``ft_out_``, ``cs_``, ``phy_``, ``cfg_``,
+                                 ``evt_``, ``scan_``
+   SRAM                          ``fakeregfile_64x64`` from the ASAP7 platform (64 words of 64
+                                 bits, masked write port, read port), ``fakeregfile_128x64``
+                                 when ``LINES`` exceeds 64
+   ============================  ==================================================================
+
+The top's modules are ``opuwo_wdb``, ``wdb_ingress_port``, ``wdb_crossbar``,
+``wdb_apb_regs`` and ``wdb_core_cfg``. The partition's are ``wdb_chan``,
+``wdb_line_dir``, ``wdb_drain_sched``, ``wdb_age_matrix``, ``wdb_sent_queue``,
+``wdb_line_store``, ``wdb_burst_pipe``, ``wdb_crc8``, ``wdb_enc11b7s`` and
+``wdb_feedthrough``. Only the wrappers ``wdb_sram``, ``wdb_clock_gate``,
+``wdb_sync2`` and ``wdb_reset_sync`` instantiate kit cells or macros. Every
+module is instantiated without parameter overrides.
+
+``LINES`` is 64. It may be set from 48 to 128 after the first synthesis, to
+come nearest the planned cell count. Section Line count gives the lower bound.
+
+Address map
+===========
+
+A network beat carries one line, addressed by a 40-bit line address.
+
+.. table:: Line address fields
+
+   ============  ========================================================
+   Bits          Use
+   ============  ========================================================
+   1:0           Channel, 0 to 3
+   3:2           Bank group within the channel
+   39:2          Address kept by the partition (``in_addr``, the offer's
+                 address field), so that its bits 1:0 are the bank group
+   ============  ========================================================
+
+The APB registers occupy a 4 KB space with three global registers at the bottom
+and a block of 0x40 bytes for each channel from 0x100. The register map is in
+*Opuwo-WDB interface*, section Register map.
+
+Units
+=====
+
+The top holds two ingress ports, the 2x4 crossbar with one credit counter for
+each channel, the APB register file on ``apb_pclk`` and, on ``clk``, the core
+copy of the configuration and the event counters. The clock and reset roots sit
+in the spine between the two near partitions.
+
+Each partition holds one channel. Its line directory keeps the address, state
+and flags of every line and does the lookup. The line store holds the data in
+eight SRAMs and the byte enables in a ninth. The drain scheduler chooses the
+offers, the sent queue times the alert windows, and the burst pipeline reads,
+masks, checks and encodes the bursts. One feedthrough register stage carries
+the far channel's beats across the near partition.
+
+Every register resets synchronously or not at all, because the ASAP7 scan flop
+has no asynchronous reset. Valid bits and control state are reset. Wide data,
+byte-enable and address registers are not.
+
+Ingress and crossbar
+====================
+
+Each network port has a two-entry buffer whose head is the ingress port
+register. The crossbar looks at the two heads in every cycle. For each channel
+it grants one head that targets it, if the channel holds a credit, loads the
+channel's crossbar output register and pops that head. A tie goes against the
+port that won the channel last. A head waits until it wins, and the beat behind
+it waits too, which is accepted as head-of-line blocking.
+
+The credit counter of a channel starts at ``LINES``. It loses one for each beat
+sent to the channel and gains what the partition returns on ``in_credit``. A
+partition returns a credit when a beat merges into an allocated line and when a
+line is freed, so a beat is sent only when a free line is certain to exist and
+the partition's write pipeline never stalls.
+
+.. table:: Ingress pipeline, in rising edges of ``clk`` from the edge that
+   loads the ingress port register
+
+   ====  ===========================================  ==========================================
+   Edge  Near channel (1, 2)                          Far channel (0, 3)
+   ====  ===========================================  ==========================================
+   0     ingress port register, by the north edge     ingress port register
+   1     crossbar output register, by the partition   crossbar output register
+   2     partition input register                     feedthrough register in the near partition
+   3     lookup and allocation result                 partition input register
+   4     SRAM write                                   lookup and allocation result
+   5                                                  SRAM write
+   ====  ===========================================  ==========================================
+
+The limit is 6 edges. One edge is left for a register beside the SRAMs should
+the wiring need it.
+
+Write path
+==========
+
+In the cycle after the input register loads, the line directory compares the
+beat's address with every allocated line. A beat that matches an OPEN line
+merges into it. There is at most one such line. Any other beat takes the
+lowest-numbered FREE line, which the credits guarantee. The result register and
+the directory are updated at the same edge, so a beat one cycle behind sees the
+new line without a bypass.
+
+A new line is held when an allocated line that is not OPEN has the same
+address. The older line's number is recorded as its blocker, and at most one
+such line exists. A held line stays OPEN and takes merges, but it is not
+offered until its blocker is freed. If the blocker is freed in the same cycle
+as the lookup, the new line is not held. This rule keeps at most one line of an
+address in the command scheduler's hands, so that a replay can never write
+older data over newer.
+
+The data SRAMs j = 0 to 7 hold bytes 8j to 8j + 7 of every line, one word a
+line. A write is masked by the beat's byte enables, each repeated eight times.
+The byte-enable SRAM takes all ones under the byte-enable mask for a merge, and
+the beat's byte enables under a full mask for a new line. Each line also keeps
+a ``full`` flag. It is set when one beat with all 64 byte enables writes the
+line, and cleared at allocation otherwise. The offer's partial bit is its
+complement, so the offer needs no extra read of the byte-enable SRAM, whose
+read port serves every launch.
+
+Line states
+===========
+
+.. table:: Line state transitions
+
+   ==========  ==============================================  ==================
+   From        Event                                           To
+   ==========  ==============================================  ==================
+   FREE        a beat allocates the line                       OPEN
+   OPEN        a beat of the same address merges               OPEN
+   OPEN        the line's offer is loaded (not held)           OFFERED
+   OFFERED     handshake on the command-scheduler link         ACCEPTED
+   ACCEPTED    valid launch of either burst                    HALF
+   HALF        registered alert                                HALF, marked
+   HALF        valid launch of the other burst, not marked     SENT
+   HALF        valid launch of the other burst, marked, or     REPLAY
+               in a cycle of registered alert
+   SENT        registered alert                                REPLAY
+   SENT        window passed, oldest due, no registered alert  FREE
+   REPLAY      the line's replay offer is loaded               OFFERED
+   ==========  ==============================================  ==================
+
+Every transition takes effect at the edge that ends the cycle of its event.
+Where an alert and a launch fall in one cycle, the alert acts first. A held
+line is OPEN with its held flag set, and the flag clears at the edge that
+frees its blocker. The lookup merges only into OPEN lines. A freed line returns
+its credit and releases a line held behind it.
+
+Drain scheduler
+===============
+
+A line is a first-time candidate when it is OPEN, not held, the channel's
+enable is set, no write to it is in the lookup stage or the write register, and
+its drain condition holds. The drain condition holds when ``DRAIN_THRESHOLD``
+or ``DRAIN_TIMEOUT`` is 0, when the number of OPEN lines reaches the threshold,
+or when the line's age reaches the timeout. The age counts cycles since
+allocation in six bits and stops at 63. Reset values (both 0) drain every line
+at once.
+
+Lines in the REPLAY state are replay candidates, whatever the enable. While any
+replay candidate exists, only replay candidates are considered. The scheduler
+visits the bank groups in round-robin order, starting after the last bank group
+offered, and within the chosen bank group takes the oldest candidate by
+allocation order, which an age matrix keeps.
+
+The selection is pipelined. The first stage picks the bank group, the second
+the oldest line in it, and the offer register loads the choice after checking
+it once more against the present states and pending writes. Offers can follow
+in consecutive cycles while ``csC_offer_ready`` stays high. New offers of both
+kinds need ``cfg_run``. A presented offer is never withdrawn except by a core
+reset.
+
+Launch pipeline
+===============
+
+.. table:: Launch pipeline, in rising edges of ``clk`` after the strobe's cycle
+
+   ====  ===========================================================================
+   Edge  Stage
+   ====  ===========================================================================
+   1     launch register, by the north edge
+   2     state update, SRAM read of the burst's four data SRAMs and the byte-enable
+         SRAM
+   3     read data register, masked bytes forced to 0, mask bits formed
+   4     CRC-8 over the 256 data bits, registered with the data
+   5     24 encoders of 11 bits to 7 symbols, output register by the south edge
+   ====  ===========================================================================
+
+Burst 0 reads data SRAMs 0 to 3 and burst 1 reads SRAMs 4 to 7. The output
+register drives the PHY in cycle 5, within the limit of 7. The launch path
+starts with the SRAM's 218 ps access, a figure from the typical view that is
+used at every corner and is therefore an estimate.
+
+A launch acts only on an ACCEPTED line, or a HALF line for the burst not yet
+sent. Any other launch drives nothing, changes nothing and is counted as a
+launch error. This keeps the credit count exact when the scheduler strobes a
+line it does not own, for example after a core reset.
+
+Alert, replay and window
+========================
+
+The alert is registered, and the registered value acts as a level in every
+cycle in which it is high.
+In such a cycle every SENT line becomes REPLAY and every HALF line is marked,
+so that its second launch sends it to REPLAY. A line whose relaunch has not
+begun (OFFERED, ACCEPTED or REPLAY) is unchanged, because it is going to be
+sent again anyway.
+
+The window W (0 to 48 cycles) is counted at the PHY edge from the cycle in
+which the second burst is on the bus, and it allows for the alert's input
+register. The sent queue keeps SENT lines in order of departure, each with its
+departure time (the decision cycle plus 4). The head is freed when its window
+has passed and the registered alert is 0, at most one line a cycle. An alert
+empties the queue, since every line in it becomes REPLAY, and a relaunch puts a
+line back with a new departure time. One departure a cycle means that the queue
+never holds more than W + 5 lines, so 64 entries serve every ``LINES``. The
+cycle-exact rule is in *Opuwo-WDB interface*, section Alert and replay window.
+
+Line count
+==========
+
+At full rate a channel sends one burst a cycle, one line every two cycles. A
+line stays allocated for W + 7 cycles after its second launch strobe (55 at W =
+48), and for about 16 to 20 cycles from allocation to its second launch (lookup,
+write, selection, the scheduler's turn and two launches). That is 71 to 75
+cycles, so full rate keeps 35 to 38 lines in use. With 32 lines a channel
+could drain only about 0.46 lines a cycle (29 GB/s against 32 GB/s). ``LINES``
+is therefore at least 48, which leaves about ten lines for those that wait for
+merges or for their drain condition. The chosen 64 leaves more.
+
+Configuration, counters and resets
+==================================
+
+The APB register file holds each channel's enable, window, drain threshold and
+drain timeout, and the global and counter registers. The core keeps its own
+copy of the configuration, loaded by a transfer. The APB side loads a shadow
+copy of every channel's values when it raises its request, and the core loads
+that copy when the synchronized request arrives and answers with its
+acknowledge. Both directions use ``wdb_sync2``, and the data stay still while
+the request is high.
+
+A transfer starts after every configuration write, after the APB reset ends,
+and whenever the core asks for it. The core asks with a level, ``cfg_needed``,
+which is 1 from its reset until a configuration has been loaded. Because it is
+a level, the APB side sees it after a core reset of any length, even one
+shorter than an ``apb_pclk`` period. The APB side keeps ``apb_stale`` at 1 in
+its reset and until its first transfer after that reset is acknowledged, and
+the core receives it through ``wdb_sync2``. The core runs only when
+``cfg_run`` = ``cfg_loaded`` and not ``apb_stale``. Ingress and new offers need
+``cfg_run``.
+
+The counters (lines written, merges, offers, bursts, replays, alerts and launch
+errors, for each channel) run on ``clk`` from the partitions' ``evt_*`` pulses.
+A counter read sends the counter's address to the core with a request. The core
+captures the counter into a 32-bit snapshot register and acknowledges, and the
+APB side reads the snapshot once the acknowledge has been synchronized. While
+the APB side sees the core in reset, a counter read ends at once with an error,
+so that a processor that is to release the core reset cannot hang on it.
+
+Each reset is synchronized by ``wdb_reset_sync`` in its own domain, and the
+core's synchronized reset also enters the APB domain through ``wdb_sync2``,
+where it is ``STATUS.core_reset``.
+
+.. table:: What a reset of one domain alone does
+
+   ============================  ================================  ================================
+   State                         Core reset alone                  APB reset alone
+   ============================  ================================  ================================
+   Lines, queues, credits        cleared, credits back to          kept, and traffic goes on
+                                 ``LINES``
+   Core configuration copy       reset values, then the APB        kept until the transfer brings
+                                 values by a transfer              the reset values
+   APB registers                 kept                              reset values
+   Counters                      cleared                           kept
+   Handshakes                    core side cleared, the APB side   APB side cleared, a new
+                                 repeats its request               transfer follows
+   ``cfg_run``                   0 until a transfer is loaded      0 until the transfer is
+                                                                   acknowledged
+   ============================  ================================  ================================
+
+What the ports do in each case is in *Opuwo-WDB interface*, section
+Configuration transfer and resets. A cleared channel enable stops only the
+first-time offers of that channel. Beats to it are taken while its credits
+last, and pending offers, launches, windows and replays go on.
+
+Protocol model
+==============
+
+The line protocol has a Murphi message model at the smallest size at which
+requests collide: three lines, two addresses, three data values and windows of
+up to two cycles. Writes, offers, launches (stray and repeated ones included),
+the alert level, bursts that fail at the DRAM and a core reset are its rules.
+It checks that the credits match the free lines, that at most one line of an
+address is outside OPEN and at most one is OPEN, that a newer line is held by
+the older, that one offer is out at a time, that the scheduler holds exactly
+the accepted lines, that no line is freed with a failed burst, and that memory
+holds the newest data once every line has drained. ``make model`` runs it. It
+leaves out cycle timing, the selection pipeline, bank-group order and the APB
+domain, which the testbench covers.
+
+The model rests on two assumptions, which the integration notes turn into
+obligations. The PHY raises its alert no later than W cycles after a failed
+burst. The command scheduler drops what it holds at a core reset, because a
+command queued before the reset and sent after the line number is offered
+again would launch another line's data, which no check in the block can see.
+The model's ``STALE_COMMANDS`` switch lets such commands through to show this.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop (SDFHx1, which has only QN). The RTL declares the scan
+ports and ties ``scan_out`` to 0, and the chains are stitched in the layout by
+location after a first global placement. Each partition has 8 chains, the top
+has 6 on ``clk`` and 2 on ``apb_pclk``, 40 in all, each with its own top
+ports. The first synthesis has 9,528 flops a partition, so a partition chain
+holds 1,191 flops. The top's RTL has about 5,000 register bits, so a top chain
+on ``clk`` holds about 800 flops, and the two APB chains are short. A full load
+at 10 ns takes about 12 us.
+
+The wide registers are clock gated through ``wdb_clock_gate`` (ICGx1): the
+ingress buffers, crossbar outputs, feedthrough, partition input, write data,
+the directory's per-line address, the launch data registers and the output
+register. The enable is the register's load condition and the test enable is
+``scan_en``, so every gate is open in shift.
+
+Clocking
+========
+
+.. table:: Clocks
+
+   ============  ==========  ==========  ===================================================
+   Clock         func        shift       Use
+   ============  ==========  ==========  ===================================================
+   ``clk``       1.0 ns      10 ns       Every register but the APB file
+   ``apb_pclk``  10 ns       10 ns       APB register file, its synchronizers and two chains
+   ============  ==========  ==========  ===================================================
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, a setup uncertainty of
+30 ps and a hold uncertainty of 8 ps, with hold also at FF. The SRAM has a
+typical view only, which stands in at both corners and carries twice the cell
+derate.
+
+The two clocks are asynchronous. Every path between them ends at the first
+stage of a ``wdb_sync2`` or at a register that loads held data after a
+synchronized request or acknowledge. Such paths have a maximum delay of one
+core period and no hold check, because the qualifier takes at least two edges.
+The raw resets reach only the first stage of their ``wdb_reset_sync`` and get
+the same bound.
+
+The clock enters at the north edge in the spine. The top's tree drives the
+spine's registers and the ``clk`` pins of the near partitions directly, and the
+far partitions through the north strip and down the channel to their pin in
+the middle reserved band. The tree is balanced so that each partition's mean
+clock arrival at its registers is within 30 ps of the top's, which the
+partition port budgets allow for.
+
+Partition port budgets
+======================
+
+Each partition port has one budget, an input or output delay counted from the
+mean clock arrival at the partition's registers, which holds in all four
+placements. The budgets are listed in *Opuwo-WDB interface*, section Partition
+ports, and derived from the top's floorplan in *Opuwo-WDB partition port
+budgets*. They hold only while the top keeps the conditions stated there, among
+them the 30 ps between the mean clock arrivals of the two levels.
+
+Floorplan
+=========
+
+The block is a stripe along the die's south edge. The four partitions stand in
+a row, two on each side of a central spine, with the east pair mirrored. The
+network and APB ports enter on the north edge over the spine, each
+command-scheduler link on the north edge above its partition, and each PHY bus
+on the south edge below it.
+
+The first cut assumed about 24,000 cells a partition. The first synthesis gave
+35,664 cells, 9,528 of them flops, and the floorplan scripts size the
+partition and the die from the netlist. The second column below is their
+result, which *Floorplan* records in detail.
+
+.. table:: Floorplan sizes (um)
+
+   =======================  ===============  ===============  ==========================================
+   Region                   First cut        First synthesis  Set by
+   =======================  ===============  ===============  ==========================================
+   Die                      590 x 112        655.6 x 131.0    the regions below, about 5:1
+   Partition                120 x 100        138.9 x 118.8    cells and SRAMs at 52%, height for 5:1
+   Spine                    75               75.4             the north pin band
+   Channel                  12 at most       11.0             clock and scan buffers, 12 um limit
+   North strip              8                8.1              link port buffers, clock trunk
+   South strip              4                4.0              PHY port buffers
+   Reserved M6 band         3 x 11.1         3 x 13.2         a third of M6 over every partition
+   =======================  ===============  ===============  ==========================================
+
+Partition
+---------
+
+The partition's core area is its cell area, counted with every flop already a
+scan flop, plus the 2,107 um\ :sup:`2` of the nine SRAMs, divided by the
+starting utilization of 52%. The height is then chosen so that the whole die
+comes out near 5:1. With a partition of width W and height H, a 75 um spine,
+two 11 um channels and strips of 4 and 8 um, the die is 4W + 97 by H + 12 um,
+which gives H near 118 um and W near 139 um for the first synthesis.
+
+From the south, the partition holds a 30 um launch band for the burst pipeline,
+two SRAM rows of 28 um with 1.08 um halos, and about 26 um by the north edge
+for the offer and launch registers. A 6 um strip by the outer edge holds the
+feedthrough register. The SRAMs stand in five columns from there. The first
+two columns face each other (MY, then R0) across a 7.56 um pin channel, and so
+do the next two. Data SRAM j sits below SRAM j + 4 in one column, so one column
+serves the same byte lanes of both bursts. The byte-enable SRAM stands alone
+in the fifth column, mirrored so that its pins face the logic.
+
+Hold buffers
+------------
+
+Every SRAM input needs about 50 ps of hold at every corner (typical view only,
+an estimate). About 650 distinct SRAM input nets at about five buffers each
+give about 3,250 hold buffers a partition, and they count in the cell estimate.
+As BUFx2 (0.073 um\ :sup:`2`) they take 237 um\ :sup:`2`. Each pin channel leaves
+rows 5.4 um wide and 58.2 um long (314 um\ :sup:`2`) between the halos, so the
+two channels hold the buffers at 38% of their rows, with room for pin access
+and a register beside the SRAMs. A soft blockage keeps global placement out of
+the pin channels and lets repair place buffers there.
+
+Reserved M6 bands
+-----------------
+
+The top reserves a third of the M6 tracks over every partition as three
+horizontal bands. Each is the middle third of one third of the height, H/9 or
+13.2 um (about 207 tracks at the 0.064 um pitch), at the same heights in every
+placement, since mirroring keeps y. The partition puts no signal wire or power
+strap on M6 there.
+
+A far channel's beat has 615 wires (valid, 38 address, 512 data and 64
+byte-enable bits). With the far partition's other signals, which must fly over
+in the bands (``rst_n``, ``in_credit``, ``cfg_*``, ``evt_*``, ``scan_*`` and
+the clock, about 50), that is about 665 wires against the bands' 620 tracks,
+and the bands would be full with no room for detours. The beat therefore
+passes the near partition's feedthrough register, which costs the far channel
+one cycle and keeps it within the limit of 6. The other signals fly over, and
+their pins lie at band heights.
+
+The feedthrough and the write data cross the SRAM part of the partition, about
+1,200 east-west wires where only M6 is free over the macros. They have the M2
+and M4 tracks of the north band and the launch band, and M6 over the SRAM rows
+outside the reserved bands and straps. Global routing of the placed partition
+found no overflow (*Floorplan*, section Results).
+
+Partition pins
+--------------
+
+The inner edge carries about 1,280 pins: ``in_*`` (615), ``ft_in_*`` (615),
+``cfg_*``, ``evt_*``, ``in_credit``, ``scan_*``, ``clk`` and ``rst_n``. The
+``in_*`` pins are spread over the M4 tracks outside the bands and the 2 um
+corner keep-outs, about 1,540 tracks for 615 pins, so that no two pins sit on
+neighboring tracks. The ``ft_in_*`` pins take M6 tracks outside the bands and
+straps. The outer edge carries the 615 ``ft_out_*``
+pins, the north edge 59 link pins on M5 and the south edge 370 PHY pins on M5.
+The order by edge is in *Opuwo-WDB interface*, section Pin sides and order.
+
+Spine and north pin band
+------------------------
+
+The north edge over the spine carries 1,321 pins: two network ports of 618
+pins each, 81 APB pins, two clocks and two resets. Kept 1.5 um clear of each
+spine edge, the band is about 72.4 um long. M5 at every second track (0.096
+um) gives about 754 places and M7 at every track (0.064 um) about 1,131, 1,885
+in all, so the band is 70% full. The top's M5 and M7 straps stop 6 um below
+the north edge over the spine, so that every pin has its track free. The scan
+inputs lie on M5 west of the band, and ``scan_en`` with the scan outputs east
+of it. The spine's width is set by this band rather than by the top's cells.
+
+Strips, channels and die
+------------------------
+
+The north strip (8.1 um, 30 rows) holds the link port buffers and the
+repeaters of the clock trunk to the far partitions, which cannot stand over a
+partition, and its M4 and M6 tracks carry that trunk. The south strip (4.0 um,
+14 rows) holds a buffer for each of the 370 PHY pins of a partition. Each
+channel between a near and a far partition holds the far partition's clock
+buffer, the repeaters of the fly-over signals at its inner edge, and the
+``ft_out_*`` to ``in_*`` wires, which run straight across on M4. The floorplan
+stops if a channel exceeds 12 um.
+
+The die is 4 x 138.888 + 75.384 + 2 x 11.016 + 2 x 1.296 = 655.56 um wide and
+4.032 + 118.8 + 8.118 = 130.95 um high (5.0:1).
+
+.. table:: Partition placements (lower-left corner of the placed outline)
+
+   ===========  ============  ===============  ==========================
+   Instance     Orientation   Origin (um)      Neighbors
+   ===========  ============  ===============  ==========================
+   ``u_chan0``  R0            1.296, 4.032     west end, channel
+   ``u_chan1``  R0            151.200, 4.032   channel, spine
+   ``u_chan2``  MY            365.472, 4.032   spine, channel
+   ``u_chan3``  MY            515.376, 4.032   channel, east end
+   ===========  ============  ===============  ==========================
+
+Every origin lies on the 0.432 um grid in x (the site and the M1, M3 and M5
+pitches) and on the 48 nm M5 pitch and the 192 nm common pitch of M4 and M6 in
+y. The partition width is an odd number of half M5 pitches, so that mirrored
+and unmirrored copies alike keep their north and south pins on the top's
+tracks.
+
+Power
+=====
+
+Partitions route M1 to M6. They carry their supplies on M1 and M2 rails, M5
+straps at a 5.4 um pitch that reach the SRAMs' M4 supply pins, and M6 strap
+pairs at a 5.4 um pitch between the reserved bands, which are the partition's
+supply pins. The top routes signals up to M7. Its M7 straps (10.8 um pitch)
+cross the partitions and join their M6 straps, and M8 (12 um pitch) and M9
+(24 um pitch) form its mesh. The top's own rails and M5 straps serve the spine,
+channels and strips.
+
+The static IR-drop limit is 2.5% of the supply for each rail. Because the drops
+of the two levels add, it is shared as 0.4% inside the partition, from its M6
+straps to its cells and SRAMs, and 2.1% in the top, from the feed points to the
+partition straps and the top's cells.
+
+The SRAMs alone draw 9 x 2.5 mW a partition, an estimate with no SRAM power
+view behind it. That is about 1.4 W/mm\ :sup:`2` over the partition of the first
+synthesis (1.9 W/mm\ :sup:`2` over the first cut), at which single point feeds
+50 um apart would use more than the top's share. The power plan therefore
+assumes that each rail is fed from the chip's grid above M9 at pad-width
+sources (16 um) on the M9 straps, with feed points at most 50 um apart across
+the die (14 columns and 3 rows for each rail). This feed is an assumption that
+the chip team must confirm.
+
+Targets
+=======
+
+.. table:: Targets and where they are measured
+
+   ================================  ==============================  ==============================
+   Target                            Value                           Measured by
+   ================================  ==============================  ==============================
+   Core clock at SS 0.63 V 100 C     1.0 ns, 5% OCV, setup           sign-off, each level, both
+                                     uncertainty 30 ps, hold 8 ps,   modes
+                                     hold at SS and FF
+   Ingress latency                   at most 6 cycles, every         testbench
+                                     channel                         (``ingress_latency_cycles``)
+   Launch latency                    at most 7 cycles                testbench
+                                                                     (``launch_latency_cycles``)
+   Ingress throughput                128 GB/s, both ports over all   testbench workload
+                                     channels, never one channel in  (``ingress_gbps``)
+                                     one cycle, steady state
+   Drain throughput                  32 GB/s per channel, a launch   testbench workload
+                                     each cycle                      (``channel_drain_gbps``)
+   Cells                             24,000 a partition, hold        synthesis and placement
+                                     buffers included, 15,000 of     reports
+                                     the top's own, 111,000 placed
+   SLVT share                        at most 28% of cells at each    own script
+                                     level
+   Partition utilization, channels   52% at the start, channels at   floorplan check
+                                     most 12 um
+   Static IR drop                    0.4% partition, 2.1% top        sign-off
+   ================================  ==============================  ==============================
+
+Figures that rest on the SRAM's typical view or its assumed power (access time,
+hold, IR drop) are estimates.
