@@ -8,8 +8,9 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Each row gives that case, the fix now in the
 *Opuwo-WDB specification* and the testbench run or flow run that covers it.
-Testbench runs are named by their plusargs. For every serious finding the run
-named fails without the fix.
+Testbench runs are named by their plusargs (``tb/run.sh`` runs them all). The
+run named for a finding drives its failing case and checks the outcome that
+the fix guarantees, so it would fail without the fix.
 
 First review
 ============
@@ -33,7 +34,7 @@ First review
      - A line allocated while an older line of its address is allocated is
        held, and it is offered only after the older line is freed.
      - ``test=replay`` rewrites one address across an alert. Without the hold
-       the scoreboard sees the older data last and the run fails.
+       the scoreboard would see the older data last.
    * - DR2
      - Window of replayed lines
      - An alert late in the window marks many queued lines, and the head is
@@ -42,8 +43,8 @@ First review
      - serious
      - Only SENT lines whose own window has passed are freed. An alert takes
        its lines out of the queue, and a relaunch restarts the window.
-     - ``test=replay`` with an alert in the last cycles of a window and with
-       repeated alerts. Without the fix the data check fails.
+     - ``test=replay`` with alerts in the last cycles of a window and repeated
+       alerts before the relaunch, checked by the data scoreboard.
    * - DR3
      - Half-launched lines
      - Burst 0 of a line goes out, an alert follows, then burst 1. The line
@@ -52,7 +53,7 @@ First review
      - An alert marks every HALF line, and its second launch sends it to
        REPLAY.
      - ``test=replay`` launches the two bursts of a line far apart with an
-       alert between. Without the mark the missing resend fails the run.
+       alert between and expects the line to be replayed.
    * - DR4
      - Launch of a line not accepted
      - After a core reset the scheduler launches a line it held before. The
@@ -61,9 +62,10 @@ First review
      - serious
      - A launch acts only on an ACCEPTED line or the unsent burst of a HALF
        line. Any other drives nothing, changes nothing and is counted.
-     - ``test=launch_errors`` with stray and repeated strobes, checking the
-       PHY outputs, the credits and ``LAUNCH_ERRORS``. Without the check the
-       credit assertion fires.
+     - ``test=launch_errors`` with stray, repeated and early strobes, checking
+       the PHY outputs, the credits and ``LAUNCH_ERRORS``.
+       ``test=reset_core`` strobes the launches held from before a core reset
+       in the first cycles after it.
    * - DR5
      - Reset of one domain
      - After a core reset alone the core's window returns to 48 while APB
@@ -73,9 +75,10 @@ First review
      - The core reset is brought into the APB domain. A counter read during
        it ends with an error, and after either reset the configuration is sent
        again before ingress and offers resume.
-     - ``test=resets`` and ``test=apb_resets``, each reset alone in mid-traffic
-       with an access in the first cycle after it ends. Without the fix the
-       watchdog stops the hung read.
+     - ``test=reset_core`` reads a counter and writes ``WINDOW`` during a core
+       reset in mid-traffic, then probes the window the core uses.
+       ``test=reset_apb`` resets the APB side alone and reads ``ID`` in the
+       first cycle after. A hung read fails the APB monitor.
    * - DR6
      - Window start
      - The window started at the second launch strobe, five cycles before the
@@ -117,19 +120,18 @@ First review
      - About 1,400 pins on the 75 um spine edge, against 1,366 places on M5
        and M7 at a two-track pitch, before the M5 straps.
      - serious
-     - M7 pins at a one-track pitch (1,952 places), no M5 straps in the pin
-       band, and the scan ports in their own band.
+     - M7 pins at a one-track pitch, no M5 straps in the pin band, and the
+       scan ports in their own band (*Floorplan*, section North pin band).
      - The floorplan check script (pin sides and counts) and detailed routing
-       of the top with no pin-access violation. With two-track M7 the check
-       fails.
+       of the top with no pin-access violation.
    * - DR11
      - Line count
      - A 48-cycle window holds about 38 lines at full rate, so 32 lines drain
        about 29 GB/s against 32 GB/s.
      - serious
-     - ``LINES`` is 48 to 128, 64 as built.
-     - ``test=workload`` at W = 48 (``channel_drain_gbps``). With ``LINES`` =
-       32 the figure misses its limit.
+     - ``LINES`` is at least 48, and 48 as built, the value nearest the
+       planned cell count.
+     - ``test=workload`` at W = 48 (``channel_drain_gbps``).
    * - DR12
      - Ingress throughput condition
      - With each port on one channel, each channel receives 64 GB/s and
@@ -143,15 +145,15 @@ First review
      - Every SRAM input needs 50 ps of hold, about 3,300 buffers a partition
        that neither the cell count nor the pin channels allowed for.
      - moderate
-     - About 3,000 hold buffers are counted in the cells, and the pin channels
-       leave room for them.
+     - About 3,250 hold buffers are counted in the cell target, and the pin
+       channels leave room for them.
      - Hold at FF of the routed partition at sign-off, and its placed cell
        count.
 
 The same review noted a risk without a failing case. About 1,200 east-west wires
 cross the SRAM part of the partition, where only M6 is free over the macros.
-Global routing of the partition's first floorplan shows whether the feedthrough
-must move beside the SRAM rows.
+Global routing of the placed partition found no overflow (*Floorplan*, section
+Results), so the feedthrough stays over the SRAM rows.
 
 Second review
 =============
@@ -175,8 +177,9 @@ The plan as fixed was reviewed again for its reset and alert rules.
        freed without a replay.
      - serious
      - The registered alert acts in every cycle in which it is high.
-     - ``test=replay`` holds the alert high across a second launch. Without the
-       fix the line is freed and the scoreboard misses its replay.
+     - ``test=replay`` holds the alert high for 60 cycles while bursts keep
+       leaving, and the scoreboard checks the replay offers that follow and
+       the final memory image.
    * - DR15
      - Short core reset
      - A core reset shorter than an ``apb_pclk`` period was never seen on the
@@ -184,8 +187,9 @@ The plan as fixed was reviewed again for its reset and alert rules.
      - serious
      - The core asks for its configuration with a level from its reset until
        it has loaded one, synchronized into the APB domain.
-     - ``test=resets`` with a core reset of two ``clk`` cycles. Without the fix
-       ``nwN_ready`` never rises and the watchdog fails the run.
+     - ``test=config`` with a core reset of four ``clk`` cycles, shorter than
+       one ``apb_pclk`` period. Without the fix ``nwN_ready`` would never rise
+       and the wait for ingress would fail the run.
    * - DR16
      - Offer across an APB reset
      - An APB reset alone withdrew an offer that was presented but not yet
@@ -193,13 +197,49 @@ The plan as fixed was reviewed again for its reset and alert rules.
      - serious
      - Offers already presented stay valid and unchanged. Only new offers
        wait for the configuration.
-     - ``test=apb_resets`` with an APB reset while an offer waits on a low
-       ready. Without the fix the link monitor sees the offer withdrawn.
+     - ``test=reset_apb`` with an APB reset while an offer waits on a low
+       ready. The link monitor checks that the offer stays unchanged.
    * - DR17
      - Clearing a channel enable
      - The effect of clearing ``CTRL.enable`` in mid-traffic was undefined.
      - moderate
      - It stops only new first-time offers. Beats are taken while credits
        last, and pending offers, launches, windows and replays go on.
-     - ``test=backpressure`` clears one channel's enable in mid-traffic and
-       checks the other channels and the pending work of the disabled one.
+     - ``test=config`` clears one channel's enable in mid-traffic with an
+       offer pending and alerts on that channel, then checks that every
+       channel drains and that memory holds the newest data.
+
+Found by the protocol model
+===========================
+
+The protocol models (*Protocol models*) found one more fault, which no check in
+the block can catch. It is settled by a rule on the command scheduler.
+
+.. list-table:: Findings of the protocol model
+   :header-rows: 1
+   :widths: 6 15 29 8 22 20
+
+   * - ID
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR18
+     - Launch held across a core reset
+     - The scheduler queues burst 0 of line 0, and a core reset of the block
+       frees every line. Line 0 is allocated, offered and accepted again, and
+       the queued strobe is taken as burst 0 of the new offer. The new data
+       leaves under the old command, and the scheduler's own strobe is counted
+       as a launch error.
+     - serious
+     - Integration rule: the command scheduler drops every launch it holds
+       for a channel when the block's core reset is asserted (it shares
+       ``rst_n`` or is reset with it), and replaces its record of a line when
+       it accepts a new offer of it. Stated in *Opuwo-WDB interface*, section
+       Core reset, and in the integration notes.
+     - The message model (``make model``) with ``STALE_COMMANDS`` false. Set to
+       true, it fails with the trace in
+       ``tests/cases/model_cex_stale_launch_after_reset.txt``.
+       ``test=reset_core`` strobes the launches held from before a core reset
+       in its first cycles and checks that none reaches the PHY.

@@ -33,9 +33,9 @@ side of the spine that carries the network and APB ports.
 
 Channel C's ``csC_`` pins lie on the north edge above ``u_chanC`` and its
 ``phyC_`` pins on the south edge below it, so each PHY and each command
-scheduler link connects straight down or up. The first-cut origins and sizes
-are in *Opuwo-WDB specification*, section Floorplan. The abstract (LEF) is the
-reference for pin positions.
+scheduler link connects straight down or up. The block's size and the
+partitions' origins are in *Floorplan*, section Top level. The abstract (LEF)
+is the reference for pin positions.
 
 Power feed
 ==========
@@ -44,8 +44,8 @@ The block's static IR-drop budget assumes that each rail is fed from the chip's
 grid above M9 at sources of pad width (16 um) on the block's M9 straps, with
 feed points at most 50 um apart across the whole block. Point feeds at that
 spacing are not enough for the SRAMs' power density, as *Opuwo-WDB
-specification*, section Power, shows. You must provide this feed or tell the block owners which feed
-you provide, so that the drop can be checked again.
+specification*, section Power, shows. You must provide this feed or tell the
+block owners which feed you provide, so that the drop can be checked again.
 
 Clocks and resets
 =================
@@ -61,8 +61,9 @@ and each reset passes a two-flop synchronizer in its own domain.
   its configuration until it has loaded one, so the APB side always answers,
   however short the reset was.
 * A core reset clears every line. Data still in the buffer is lost, and so are
-  the offers and accepted lines that the command scheduler holds. An APB reset
-  alone loses no data and returns the registers to their reset values.
+  the offers and accepted lines that the command scheduler holds, which it must
+  drop with every launch it holds for them (see Command scheduler). An APB
+  reset alone loses no data and returns the registers to their reset values.
 
 After either reset ends, the network ports and new offers stay off until the
 configuration has been sent to the core again, for a bounded time given in
@@ -111,13 +112,15 @@ following.
 * Treat a replay offer (replay bit 1) as a new write of the same line. The
   block keeps at most one line of an address in your hands, so you may order
   lines freely.
-* Drop every offer and accepted line when ``rst_n`` is asserted, and launch
-  nothing after the core reset that you accepted before it. The simplest way
-  is to reset the scheduler's link state from the same ``rst_n``. A stale
-  launch is caught as a launch error only while its line number is not
-  accepted again. Once the number has been offered and accepted anew, a stale
-  launch would send the new line's data under the old command, and the block
-  cannot see it.
+* When you accept a new offer of a line number, replace your record of that
+  line and issue no launch queued under an earlier offer of it.
+* Drop every launch that you hold for a channel, issued or queued, and every
+  accepted line when the block's core reset is asserted. Share ``rst_n`` with
+  the block or reset the scheduler's link state together with it. A launch
+  held from before the reset is caught as a launch error only until its line
+  number has been allocated, offered and accepted again. After that the block
+  takes it as a valid launch of the new offer, sends the new line's data under
+  the old command and cannot see the fault.
 
 ``csC_offer_ready`` may be held low for as long as you need, and an offer that
 is presented stays unchanged until you take it. ``LAUNCH_ERRORS`` counts every
@@ -148,19 +151,22 @@ be held at 0.
 
 .. table:: Scan chains
 
-   ============  ==============  ===============  =====================
+   ============  ==============  ===============  ==============================
    Port bits     Clock           Chains           Length
-   ============  ==============  ===============  =====================
-   0 to 31       ``clk``         ``u_chanC``      1,191 flops
-                                 chain k, bit
+   ============  ==============  ===============  ==============================
+   0 to 31       ``clk``         ``u_chanC``      an eighth of the partition's
+                                 chain k, bit     flops
                                  8C + k
-   32 to 37      ``clk``         top              about 800 flops
-   38 and 39     ``apb_pclk``    top              a few hundred flops
-   ============  ==============  ===============  =====================
+   32 to 37      ``clk``         top              a sixth of the top's ``clk``
+                                                  flops
+   38 and 39     ``apb_pclk``    top              half of the top's
+                                                  ``apb_pclk`` flops
+   ============  ==============  ===============  ==============================
 
 Chain k of partition C uses ``scan_in[8C+k]`` and ``scan_out[8C+k]``, and
 each top chain uses the ``scan_in`` and ``scan_out`` bits of the same number.
-Stitching sets the exact lengths, which the routed netlist shows. Every clock
+Stitching sets the exact lengths, which the routed netlist shows. No chain
+holds much more than 1,000 flops, so a full load takes about 10 us. Every clock
 gate is open while ``scan_en`` is 1.
 
 Hand-off views

@@ -21,10 +21,10 @@ the time after the clock edge by which the signal has arrived at the pin. An
 output delay is the time before the next clock edge that the receiver needs, so
 the block must drive the pin by the period less that value.
 
-``LINES`` is the number of lines per channel (64 in this release, readable in
-the ``LINES`` register). Line states (FREE, OPEN, OFFERED, ACCEPTED, HALF,
-SENT, REPLAY) and the address fields are those of the *Opuwo-WDB specification*,
-sections Line states and Address map.
+``LINES`` is the number of lines per channel (48 in this release, readable in
+the ``LINES`` register), and lines are numbered 0 to 47. Line states (FREE,
+OPEN, OFFERED, ACCEPTED, HALF, SENT, REPLAY) and the address fields are those
+of the *Opuwo-WDB specification*, sections Line states and Address map.
 
 Top-level ports
 ===============
@@ -144,7 +144,7 @@ Offer word
        the line since it was allocated, else 1.
    * - 44:38
      - line
-     - Line number, 0 to ``LINES`` - 1. Bit 44 is 0 when ``LINES`` is 64.
+     - Line number, 7 bits, always below ``LINES`` (0 to 47).
    * - 37:0
      - address
      - Line address bits 39 to 2. Bits 1 and 0 of the field are the bank group.
@@ -190,14 +190,15 @@ Launches
 A launch strobe is presented in cycle *c* with ``csC_launch_valid`` at 1,
 ``csC_launch_line`` and ``csC_launch_burst``. It is decided in cycle *c* + 1
 against the line's state in that cycle. The launch is valid when the line
-number is below ``LINES`` and the line is ACCEPTED, or HALF with the other
-burst not yet launched. A line accepted by a handshake in cycle *c* is ACCEPTED
-in cycle *c* + 1, so a strobe may share its cycle with the accepting handshake.
+number is below ``LINES`` (0 to 47) and the line is ACCEPTED, or HALF with the
+other burst not yet launched. A line accepted by a handshake in cycle *c* is
+ACCEPTED in cycle *c* + 1, so a strobe may share its cycle with the accepting
+handshake.
 
 In other words, after each accepting handshake each of the line's two bursts has
 exactly one valid strobe. Every other strobe is a launch error: a line that is
-not accepted, a burst launched twice, a third strobe, a line above ``LINES`` - 1
-and a line that has been freed or reset. A launch error drives no
+not accepted, a burst launched twice, a third strobe, a line number from 48 to
+127 and a line that has been freed or reset. A launch error drives no
 ``phyC_wrdata_en``, changes no state and is counted in ``LAUNCH_ERRORS``.
 Strobes are ignored while the core is in reset.
 
@@ -205,6 +206,23 @@ A valid strobe in cycle *c* puts its burst on the PHY bus in cycle *c* + 5, with
 ``phyC_wrdata_en`` at 1 for that one cycle. The testbench reports this as
 ``launch_latency_cycles``, whose limit is 7. Strobes in consecutive cycles give
 bursts in consecutive cycles.
+
+The block cannot tell which offer a strobe was meant for, only which line
+number it names. When the scheduler accepts a new offer of a line number, it
+must replace its record of that line and must not issue any launch that it
+queued under an earlier offer of the same number.
+
+Core reset
+----------
+
+The command scheduler must drop every launch that it holds for a channel,
+issued or queued, and every offer that it has accepted, when the block's core
+reset is asserted. It can share ``rst_n`` with the block or be reset together
+with it. A core reset frees every line, so a launch held from before it is a
+launch error only until its line number has been allocated, offered and
+accepted again. After that the block takes the old launch as a valid launch of
+the new offer and sends the new line's data under the old command, which no
+check in the block can detect.
 
 PHY write bus
 =============
@@ -370,7 +388,7 @@ Channel C's registers lie at 0x100 + 0x40 C plus the offset below (0x100,
    =======  ===================  ======  ===========  ==================================================
    0x000    ``ID``               RO      0x5744_4231  Block identifier.
    0x004    ``STATUS``           RO      see text     Bit 0 ``core_reset``, bit 1 ``cfg_pending``.
-   0x008    ``LINES``            RO      ``LINES``    Lines per channel.
+   0x008    ``LINES``            RO      48           Lines per channel (``LINES``).
    +0x00    ``CTRL``             RW      0x1          Bit 0 ``enable``: first-time offers are allowed.
    +0x04    ``WINDOW``           RW      48           Bits 5:0, the alert window W in cycles, 0 to 48.
    +0x08    ``DRAIN_THRESHOLD``  RW      0            Bits 7:0, OPEN lines at which draining starts.
@@ -461,7 +479,8 @@ widths are in *Opuwo-WDB integration notes*, section Clocks and resets.
      - A presented offer stays valid and unchanged. No new offer until the
        transfer.
    * - Launches and alerts
-     - Ignored.
+     - Ignored. The command scheduler drops every launch it holds (see Core
+       reset).
      - Served as usual. Windows and replays go on.
    * - Configuration
      - The core's copy returns to reset values, then receives the APB values.
@@ -550,8 +569,7 @@ edge (toward the spine) on the east, and ``u_chan2`` and ``u_chan3`` are
 mirrored. ``rst_n`` is the core's synchronized reset, and every port is on
 ``clk``. Budgets count from the mean clock arrival at the partition's
 registers. Each holds in all four placements, and flat timing across both
-levels checks them. Their derivation is in the *Opuwo-WDB specification*,
-section Partition port budgets.
+levels checks them. They are derived in *Opuwo-WDB partition port budgets*.
 
 .. table:: Ports of ``wdb_chan``
 
@@ -605,11 +623,11 @@ section Partition port budgets.
    ======================  ====  =====  =====  ==============  ================================================
 
 Every budget above is a maximum, and the minimum is 0, except that
-``ft_out_*`` may change 30 ps before the mean clock arrival (an output delay of
--30 ps for hold), so that a far partition whose clock comes up to 30 ps later
-still holds its ``in_*`` registers. In the func mode ``scan_en`` is held at 0,
-and paths from ``scan_in`` and to ``scan_out`` are false. In the shift mode
-every input and output has 4.5 ns.
+``ft_out_*`` must not change until 30 ps after the mean clock arrival (a
+minimum output delay of -30 ps), so that a far partition whose clock comes up
+to 30 ps later still holds its ``in_*`` registers. In the func mode
+``scan_en`` and ``scan_in`` are held at 0 by case analysis, and paths to
+``scan_out`` are false. In the shift mode every input and output has 4.5 ns.
 
 Pin sides and order
 -------------------
@@ -648,13 +666,15 @@ Partition rules
 beat. The crossbar sends a beat only with a credit in hand. ``in_credit`` is a
 register that carries one credit for the beat in the write register if it
 merged, and one for the line whose free was decided in the cycle before (cycle
-d + W + 2), so it carries at most 2 a cycle. A merging near beat returns its
-credit in cycle 4 of the ingress count. The crossbar's credit count starts at
-``LINES`` after a core reset and never exceeds it.
+d + W + 2), so it carries at most 2 a cycle. The credit of a merging beat
+leaves at edge 4 of the ingress count in a near partition and at edge 5 in a
+far one. The crossbar's credit count starts at ``LINES`` after a core reset and
+never exceeds it.
 
 ``ft_out_*`` are ``ft_in_*`` delayed by one register. The valid bit is reset,
 and the payload is loaded only with a valid beat.
 
 The ``cfg_*`` inputs change only at the edge where a configuration transfer is
-loaded, and all channels change at the same edge. The ``evt_*`` pulses are
+loaded, and all channels change at the same edge. The partition registers them,
+so a change reaches its logic one cycle later. The ``evt_*`` pulses are
 registered and follow their event by one cycle.

@@ -14,8 +14,9 @@ can send it again.
 The block is built on ASAP7 with a 1.0 GHz core clock. It is a top level with
 one hardened channel partition placed four times. The ports and their
 cycle-exact rules are in *Opuwo-WDB interface*, and the chip team's notes in
-*Opuwo-WDB integration notes*. Sizes called first cut are derived again from
-the first synthesis.
+*Opuwo-WDB integration notes*. Sizes called first cut are those of the plan.
+The sizes as built follow from synthesis and the floorplan scripts and are
+recorded in *Opuwo-WDB synthesis runs* and *Floorplan*.
 
 Levels and names
 ================
@@ -42,20 +43,20 @@ Levels and names
    Partition port prefixes       ``in_``, ``ft_in_``, ``ft_out_``, ``cs_``, ``phy_``, ``cfg_``,
                                  ``evt_``, ``scan_``
    SRAM                          ``fakeregfile_64x64`` from the ASAP7 platform (64 words of 64
-                                 bits, masked write port, read port), ``fakeregfile_128x64``
-                                 when ``LINES`` exceeds 64
+                                 bits, masked write port, read port), words 48 to 63 unused,
+                                 ``fakeregfile_128x64`` should ``LINES`` exceed 64
    ============================  ==================================================================
 
 The top's modules are ``opuwo_wdb``, ``wdb_ingress_port``, ``wdb_crossbar``,
 ``wdb_apb_regs`` and ``wdb_core_cfg``. The partition's are ``wdb_chan``,
-``wdb_line_dir``, ``wdb_drain_sched``, ``wdb_age_matrix``, ``wdb_sent_queue``,
+``wdb_line_dir``, ``wdb_drain_sched``, ``wdb_age_rank``, ``wdb_sent_queue``,
 ``wdb_line_store``, ``wdb_burst_pipe``, ``wdb_crc8``, ``wdb_enc11b7s`` and
 ``wdb_feedthrough``. Only the wrappers ``wdb_sram``, ``wdb_clock_gate``,
 ``wdb_sync2`` and ``wdb_reset_sync`` instantiate kit cells or macros. Every
 module is instantiated without parameter overrides.
 
-``LINES`` is 64. It may be set from 48 to 128 after the first synthesis, to
-come nearest the planned cell count. Section Line count gives the lower bound.
+``LINES`` is 48, set in ``wdb_pkg`` after the first synthesis. Section Line
+count explains the choice.
 
 Address map
 ===========
@@ -106,11 +107,11 @@ channel's crossbar output register and pops that head. A tie goes against the
 port that won the channel last. A head waits until it wins, and the beat behind
 it waits too, which is accepted as head-of-line blocking.
 
-The credit counter of a channel starts at ``LINES``. It loses one for each beat
-sent to the channel and gains what the partition returns on ``in_credit``. A
-partition returns a credit when a beat merges into an allocated line and when a
-line is freed, so a beat is sent only when a free line is certain to exist and
-the partition's write pipeline never stalls.
+The credit counter of a channel starts at ``LINES`` (48) after a core reset.
+It loses one for each beat sent to the channel and gains what the partition
+returns on ``in_credit``. A partition returns a credit when a beat merges into
+an allocated line and when a line is freed, so a beat is sent only when a free
+line is certain to exist and the partition's write pipeline never stalls.
 
 .. table:: Ingress pipeline, in rising edges of ``clk`` from the edge that
    loads the ingress port register
@@ -147,14 +148,15 @@ as the lookup, the new line is not held. This rule keeps at most one line of an
 address in the command scheduler's hands, so that a replay can never write
 older data over newer.
 
-The data SRAMs j = 0 to 7 hold bytes 8j to 8j + 7 of every line, one word a
-line. A write is masked by the beat's byte enables, each repeated eight times.
-The byte-enable SRAM takes all ones under the byte-enable mask for a merge, and
-the beat's byte enables under a full mask for a new line. Each line also keeps
-a ``full`` flag. It is set when one beat with all 64 byte enables writes the
-line, and cleared at allocation otherwise. The offer's partial bit is its
-complement, so the offer needs no extra read of the byte-enable SRAM, whose
-read port serves every launch.
+The data SRAMs j = 0 to 7 hold bytes 8j to 8j + 7 of every line, with line *n*
+in word *n*, so words 48 to 63 of each 64-word macro are never used. A write is
+masked by the beat's byte enables, each repeated eight times. The byte-enable
+SRAM takes all ones under the byte-enable mask for a merge, and the beat's
+byte enables under a full mask for a new line. Each line also keeps a ``full``
+flag. It is set when one beat with all 64 byte enables writes the line, and
+cleared at allocation otherwise. The offer's partial bit is its complement, so
+the offer needs no extra read of the byte-enable SRAM, whose read port serves
+every launch.
 
 Line states
 ===========
@@ -199,14 +201,42 @@ Lines in the REPLAY state are replay candidates, whatever the enable. While any
 replay candidate exists, only replay candidates are considered. The scheduler
 visits the bank groups in round-robin order, starting after the last bank group
 offered, and within the chosen bank group takes the oldest candidate by
-allocation order, which an age matrix keeps.
+allocation order.
 
-The selection is pipelined. The first stage picks the bank group, the second
-the oldest line in it, and the offer register loads the choice after checking
-it once more against the present states and pending writes. Offers can follow
-in consecutive cycles while ``csC_offer_ready`` stays high. New offers of both
-kinds need ``cfg_run``. A presented offer is never withdrawn except by a core
-reset.
+Allocation order is kept as a rank for each line (``wdb_age_rank``). The
+allocated lines hold the ranks 0 to count - 1 in the order of their allocation,
+so rank 0 is the oldest. A new line takes the next rank, and when a line is
+freed every line ranked above it moves down by one to close the gap. The rank
+is searched two bits at a time, most significant digit first.
+
+The selection takes three stages.
+
+.. table:: Offer selection stages
+
+   =====  =========================================================================
+   Stage  Work
+   =====  =========================================================================
+   1      Bank group by round robin and, within it, the candidates with the lowest
+          top rank digit
+   2      The oldest of those by the remaining rank digits
+   3      Check against the present line states, the drain condition and pending
+          writes, then load the offer register
+   =====  =========================================================================
+
+Stage 1 takes the replay class (whether any line is REPLAY) from the cycle
+before, which keeps a reduction over every line off its path. A choice of the
+wrong class is dropped in stage 3, which uses the present class, so a line that
+is REPLAY in cycle *n* - 1 still makes the offer that is new in cycle *n*, if
+any, a replay offer. The timeout is tested in stage 3 on the chosen line only.
+This is equivalent to testing every candidate, because age follows allocation
+order, so the oldest candidate of a bank group is the first to reach the
+timeout.
+
+Offers can be presented in consecutive cycles while ``csC_offer_ready`` stays
+high. When every candidate lies in one bank group, the worst case is one offer
+every two cycles, which is exactly the drain rate of two bursts a line. New
+offers of both kinds need ``cfg_run``. A presented offer is never withdrawn
+except by a core reset.
 
 Launch pipeline
 ===============
@@ -230,8 +260,8 @@ starts with the SRAM's 218 ps access, a figure from the typical view that is
 used at every corner and is therefore an estimate.
 
 A launch acts only on an ACCEPTED line, or a HALF line for the burst not yet
-sent. Any other launch drives nothing, changes nothing and is counted as a
-launch error. This keeps the credit count exact when the scheduler strobes a
+sent. A line number from 48 to 127 names no line. Any other launch drives
+nothing, changes nothing and is counted as a launch error. This keeps the credit count exact when the scheduler strobes a
 line it does not own, for example after a core reset.
 
 Alert, replay and window
@@ -251,7 +281,8 @@ departure time (the decision cycle plus 4). The head is freed when its window
 has passed and the registered alert is 0, at most one line a cycle. An alert
 empties the queue, since every line in it becomes REPLAY, and a relaunch puts a
 line back with a new departure time. One departure a cycle means that the queue
-never holds more than W + 5 lines, so 64 entries serve every ``LINES``. The
+never holds more than W + 5 lines (53). It cannot hold more than ``LINES``
+either, so it has ``LINES`` entries, or 64 should ``LINES`` exceed 64. The
 cycle-exact rule is in *Opuwo-WDB interface*, section Alert and replay window.
 
 Line count
@@ -264,7 +295,14 @@ write, selection, the scheduler's turn and two launches). That is 71 to 75
 cycles, so full rate keeps 35 to 38 lines in use. With 32 lines a channel
 could drain only about 0.46 lines a cycle (29 GB/s against 32 GB/s). ``LINES``
 is therefore at least 48, which leaves about ten lines for those that wait for
-merges or for their drain condition. The chosen 64 leaves more.
+merges or for their drain condition.
+
+The first synthesis at 64 lines came out well above the planned 24,000 cells a
+partition, and the cells fall with the line count. ``LINES`` is therefore 48,
+the least that the drain rate allows and the value nearest the plan. Even so,
+the partition synthesizes about 6% above 24,000 cells before its hold buffers,
+which the plan counts within that figure. The counts at both sizes are in
+*Opuwo-WDB synthesis runs*.
 
 Configuration, counters and resets
 ==================================
@@ -275,7 +313,9 @@ copy of the configuration, loaded by a transfer. The APB side loads a shadow
 copy of every channel's values when it raises its request, and the core loads
 that copy when the synchronized request arrives and answers with its
 acknowledge. Both directions use ``wdb_sync2``, and the data stay still while
-the request is high.
+the request is high. Each partition registers its ``cfg_*`` inputs, because
+they arrive late in the cycle from the spine, so a new configuration reaches the
+partition's logic one cycle after the core loads it.
 
 A transfer starts after every configuration write, after the APB reset ends,
 and whenever the core asks for it. The core asks with a level, ``cfg_needed``,
@@ -324,24 +364,44 @@ last, and pending offers, launches, windows and replays go on.
 Protocol model
 ==============
 
-The line protocol has a Murphi message model at the smallest size at which
-requests collide: three lines, two addresses, three data values and windows of
-up to two cycles. Writes, offers, launches (stray and repeated ones included),
-the alert level, bursts that fail at the DRAM and a core reset are its rules.
-It checks that the credits match the free lines, that at most one line of an
-address is outside OPEN and at most one is OPEN, that a newer line is held by
-the older, that one offer is out at a time, that the scheduler holds exactly
-the accepted lines, that no line is freed with a failed burst, and that memory
-holds the newest data once every line has drained. ``make model`` runs it. It
-leaves out cycle timing, the selection pipeline, bank-group order and the APB
-domain, which the testbench covers.
+The line protocol is checked by two Murphi models at the smallest size at which
+two writes to one address collide. The message model holds one channel as the
+messages between the network, the partition, the command scheduler and the
+PHY, with stray and repeated launches, bursts that fail at the DRAM and a core
+reset of the block. The pipeline model holds one partition cycle by cycle,
+with the write path, the launch path, the alert register and the sent queue of
+this specification. Together they check the credits, the one line of an
+address outside OPEN, the order of held lines, the one offer out at a time, the
+lines the scheduler owns, the frees and the newest data in memory. ``make
+model`` runs both. Their properties, sizes and what they leave out are in
+*Protocol models*. The selection pipeline, bank-group order and the APB domain
+are left to the testbench.
 
-The model rests on two assumptions, which the integration notes turn into
-obligations. The PHY raises its alert no later than W cycles after a failed
-burst. The command scheduler drops what it holds at a core reset, because a
-command queued before the reset and sent after the line number is offered
-again would launch another line's data, which no check in the block can see.
-The model's ``STALE_COMMANDS`` switch lets such commands through to show this.
+Writing the models settled the following points, which this specification
+adopts.
+
+* The free of a line in cycle d + W + 1 is decided on the registered alert. An
+  alert at ``phyC_alert`` in cycle d + W is in the alert register in cycle
+  d + W + 1, so it replays the line, and the line is freed in that cycle only
+  when the register is 0.
+* An alert can replay a SENT line whose second burst has not yet reached the
+  pins. This is harmless, because the burst is sent again, so the window is
+  counted from the pins and the free time from the launch decision plus four
+  cycles.
+* The command scheduler replaces its record of a line when it accepts a new
+  offer of that line, and it issues no launch queued under an earlier offer of
+  the line.
+* The command scheduler must drop every launch that it holds for a channel when
+  the block's core reset is asserted. A launch queued before the reset that is
+  issued after the line has been allocated, offered and accepted again is
+  taken as a valid launch of the new offer, because the launch rule cannot tell
+  the two apart, and the new data leaves under the old command. The message
+  model fails this way with ``STALE_COMMANDS`` set to true, and the failing
+  trace is ``tests/cases/model_cex_stale_launch_after_reset.txt``.
+* The PHY raises its alert no later than W cycles after a failed burst.
+
+The last three points are obligations on the chip around the block, and the
+integration notes state them.
 
 Scan and clock gating
 =====================
@@ -350,10 +410,11 @@ Every flop is a scan flop (SDFHx1, which has only QN). The RTL declares the scan
 ports and ties ``scan_out`` to 0, and the chains are stitched in the layout by
 location after a first global placement. Each partition has 8 chains, the top
 has 6 on ``clk`` and 2 on ``apb_pclk``, 40 in all, each with its own top
-ports. The first synthesis has 9,528 flops a partition, so a partition chain
-holds 1,191 flops. The top's RTL has about 5,000 register bits, so a top chain
-on ``clk`` holds about 800 flops, and the two APB chains are short. A full load
-at 10 ns takes about 12 us.
+ports. The chains of one clock are cut to equal length, so a partition chain
+holds an eighth of the partition's flops and a top chain on ``clk`` a sixth of
+the top's. At the register counts in *Opuwo-WDB synthesis runs* no chain holds
+much more than 1,000 flops, and a full load at 10 ns takes about 10 us. The two
+APB chains are short.
 
 The wide registers are clock gated through ``wdb_clock_gate`` (ICGx1): the
 ingress buffers, crossbar outputs, feedthrough, partition input, write data,
@@ -411,38 +472,41 @@ network and APB ports enter on the north edge over the spine, each
 command-scheduler link on the north edge above its partition, and each PHY bus
 on the south edge below it.
 
-The first cut assumed about 24,000 cells a partition. The first synthesis gave
-35,664 cells, 9,528 of them flops, and the floorplan scripts size the
-partition and the die from the netlist. The second column below is their
-result, which *Floorplan* records in detail.
+The first cut assumed about 24,000 cells a partition. The floorplan scripts
+size the partition and the die from the synthesized netlist, so the sizes as
+built follow the netlist and are recorded in *Floorplan*, sections Partition
+and Top level. At 64 lines the partition came out at about 139 x 119 um, and
+the flow derives it again for 48 lines. The table gives the first cut and the
+rule that sets each region.
 
-.. table:: Floorplan sizes (um)
+.. table:: Floorplan regions (um)
 
-   =======================  ===============  ===============  ==========================================
-   Region                   First cut        First synthesis  Set by
-   =======================  ===============  ===============  ==========================================
-   Die                      590 x 112        655.6 x 131.0    the regions below, about 5:1
-   Partition                120 x 100        138.9 x 118.8    cells and SRAMs at 52%, height for 5:1
-   Spine                    75               75.4             the north pin band
-   Channel                  12 at most       11.0             clock and scan buffers, 12 um limit
-   North strip              8                8.1              link port buffers, clock trunk
-   South strip              4                4.0              PHY port buffers
-   Reserved M6 band         3 x 11.1         3 x 13.2         a third of M6 over every partition
-   =======================  ===============  ===============  ==========================================
+   =======================  ===============  ==================================================
+   Region                   First cut        Set by
+   =======================  ===============  ==================================================
+   Die                      590 x 112        the regions below, about 5:1
+   Partition                120 x 100        cells and SRAMs at 52%, height fixed for 5:1
+   Spine                    75               the north pin band
+   Channel                  12 at most       clock and scan buffers, 12 um limit
+   North strip              8                link port buffers, clock trunk
+   South strip              4                PHY port buffers
+   Reserved M6 band         3 x 11.1         a third of M6 over every partition, H/9 each
+   =======================  ===============  ==================================================
 
 Partition
 ---------
 
 The partition's core area is its cell area, counted with every flop already a
 scan flop, plus the 2,107 um\ :sup:`2` of the nine SRAMs, divided by the
-starting utilization of 52%. The height is then chosen so that the whole die
-comes out near 5:1. With a partition of width W and height H, a 75 um spine,
-two 11 um channels and strips of 4 and 8 um, the die is 4W + 97 by H + 12 um,
-which gives H near 118 um and W near 139 um for the first synthesis.
+starting utilization of 52%. With a partition of width W and height H, a 75 um
+spine, two 11 um channels and strips of 4 and 8 um, the die is 4W + 97 by
+H + 12 um. The height was set at the first synthesis so that the die came out
+near 5:1 (H near 118 um), and the flow keeps it while the width follows the
+netlist, because the M6 bands and the port budgets depend on it.
 
-From the south, the partition holds a 30 um launch band for the burst pipeline,
-two SRAM rows of 28 um with 1.08 um halos, and about 26 um by the north edge
-for the offer and launch registers. A 6 um strip by the outer edge holds the
+From the south, the partition holds a launch band of about 30 um for the burst
+pipeline, two SRAM rows of 28 um with 1.08 um halos, and the offer and launch
+registers by the north edge. A 6 um strip by the outer edge holds the
 feedthrough register. The SRAMs stand in five columns from there. The first
 two columns face each other (MY, then R0) across a 7.56 um pin channel, and so
 do the next two. Data SRAM j sits below SRAM j + 4 in one column, so one column
@@ -521,20 +585,9 @@ buffer, the repeaters of the fly-over signals at its inner edge, and the
 ``ft_out_*`` to ``in_*`` wires, which run straight across on M4. The floorplan
 stops if a channel exceeds 12 um.
 
-The die is 4 x 138.888 + 75.384 + 2 x 11.016 + 2 x 1.296 = 655.56 um wide and
-4.032 + 118.8 + 8.118 = 130.95 um high (5.0:1).
-
-.. table:: Partition placements (lower-left corner of the placed outline)
-
-   ===========  ============  ===============  ==========================
-   Instance     Orientation   Origin (um)      Neighbors
-   ===========  ============  ===============  ==========================
-   ``u_chan0``  R0            1.296, 4.032     west end, channel
-   ``u_chan1``  R0            151.200, 4.032   channel, spine
-   ``u_chan2``  MY            365.472, 4.032   spine, channel
-   ``u_chan3``  MY            515.376, 4.032   channel, east end
-   ===========  ============  ===============  ==========================
-
+From west to east the die holds ``u_chan0`` (R0), a channel, ``u_chan1``
+(R0), the spine, ``u_chan2`` (MY), a channel and ``u_chan3`` (MY). The origins
+and the die size of the current build are in *Floorplan*, section Top level.
 Every origin lies on the 0.432 um grid in x (the site and the M1, M3 and M5
 pitches) and on the 48 nm M5 pitch and the 192 nm common pitch of M4 and M6 in
 y. The partition width is an odd number of half M5 pitches, so that mirrored
@@ -558,13 +611,13 @@ straps to its cells and SRAMs, and 2.1% in the top, from the feed points to the
 partition straps and the top's cells.
 
 The SRAMs alone draw 9 x 2.5 mW a partition, an estimate with no SRAM power
-view behind it. That is about 1.4 W/mm\ :sup:`2` over the partition of the first
-synthesis (1.9 W/mm\ :sup:`2` over the first cut), at which single point feeds
-50 um apart would use more than the top's share. The power plan therefore
-assumes that each rail is fed from the chip's grid above M9 at pad-width
-sources (16 um) on the M9 straps, with feed points at most 50 um apart across
-the die (14 columns and 3 rows for each rail). This feed is an assumption that
-the chip team must confirm.
+view behind it. That is about 1.4 W/mm\ :sup:`2` over the 64-line partition and
+1.9 W/mm\ :sup:`2` over the first cut's outline, and a smaller partition lies
+between the two. At such densities single point feeds 50 um apart would use
+more than the top's share. The power plan therefore assumes that each rail is
+fed from the chip's grid above M9 at pad-width sources (16 um) on the M9
+straps, with feed points at most 50 um apart in both directions across the die.
+This feed is an assumption that the chip team must confirm.
 
 Targets
 =======
@@ -577,18 +630,18 @@ Targets
    Core clock at SS 0.63 V 100 C     1.0 ns, 5% OCV, setup           sign-off, each level, both
                                      uncertainty 30 ps, hold 8 ps,   modes
                                      hold at SS and FF
-   Ingress latency                   at most 6 cycles, every         testbench
+   Ingress latency                   at most 6 cycles, every         testbench ``test=workload``
                                      channel                         (``ingress_latency_cycles``)
-   Launch latency                    at most 7 cycles                testbench
+   Launch latency                    at most 7 cycles                testbench ``test=workload``
                                                                      (``launch_latency_cycles``)
-   Ingress throughput                128 GB/s, both ports over all   testbench workload
+   Ingress throughput                128 GB/s, both ports over all   testbench ``test=workload``
                                      channels, never one channel in  (``ingress_gbps``)
                                      one cycle, steady state
-   Drain throughput                  32 GB/s per channel, a launch   testbench workload
+   Drain throughput                  32 GB/s per channel, a launch   testbench ``test=workload``
                                      each cycle                      (``channel_drain_gbps``)
    Cells                             24,000 a partition, hold        synthesis and placement
-                                     buffers included, 15,000 of     reports
-                                     the top's own, 111,000 placed
+                                     buffers included, 15,000 of     reports, summed up in
+                                     the top's own, 111,000 placed   *Opuwo-WDB synthesis runs*
    SLVT share                        at most 28% of cells at each    own script
                                      level
    Partition utilization, channels   52% at the start, channels at   floorplan check
