@@ -13,6 +13,9 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # Bound the raw resets
 # rst_n and apb_presetn are asynchronous at the ports and reach only the first
 # stage of a wdb_reset_sync in their own domain (the reset scheme of the
-# crossings check), so they get the same bound and no hold check.
+# crossings check), so they get the same bound and no hold check. The zero
+# input delay only names each reset's domain, so that its path is timed at all.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
