@@ -5,12 +5,12 @@ PNR := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# Synthesis runs on four threads, the other tools on two
+# Synthesis and layout run on four threads, the other tools on two
 SYNTH_THREADS ?= 4
-FLOW_THREADS ?= 2
+FLOW_THREADS ?= 4
 EQUIV_THREADS ?= 2
 EQUIV_WALL_S ?= 3600
-PNR_FLAGS := -no_init -no_splash -threads $(FLOW_THREADS)
+PNR_FLAGS = -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Synthesize one level into its folder
 # $(1) top, $(2) constraints, $(3) folder, $(4) black boxes, $(5) reset ports, $(6) 1 to keep units apart
