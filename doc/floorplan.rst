@@ -1,0 +1,373 @@
+=========
+Floorplan
+=========
+
+Opuwo-WDB is placed as a stripe along the die's south edge. Four copies of the
+channel partition ``wdb_chan`` stand in a row, two on each side of a central
+spine that holds the ingress, the crossbar, the APB registers and the clock and
+reset roots. The partition is drawn with its inner edge, which faces the spine,
+on the east. ``u_chan0`` and ``u_chan1`` are placed R0, ``u_chan2`` and
+``u_chan3`` MY, so every partition sees the spine on its inner edge.
+
+.. figure:: floorplan_opuwo_wdb.png
+   :width: 100%
+
+   Top level after placement, with standard cells and M1 to M8 hidden: the
+   four partitions, the channels, the spine and the M9 straps.
+
+The scripts are in ``flow/`` and follow OpenROAD's commands. ``flow/common.tcl``
+reads the ASAP7 platform's technology and cell abstracts, the SS and FF Liberty
+of the RVT, LVT and SLVT cells and the ``fakeregfile`` views from
+``$FLOW_HOME/platforms/asap7`` at run time. Each level has its own settings
+file, ``setup.tcl``, and one script a stage. Which tool runs the scripts is
+stated in ``tools/README.rst``.
+
+Partition
+=========
+
+The partition's height is fixed in its settings and its width follows from the
+synthesized netlist, so that the cells and the nine SRAMs fill 52% of the core
+at the start. The cell area is counted with every flop already a scan flop
+(SDFHx1, 0.365 um2 against 0.292 um2 for DFFHQNx1), because the swap comes
+right after the floorplan.
+
+.. table:: Partition sizes from the synthesis with LINES = 48
+
+   ================================  =================  ===========================================
+   Quantity                          Value              Source
+   ================================  =================  ===========================================
+   Standard cells after the swap     4,379 um2          25,382 cells, 6,675 of them flops
+   Nine SRAMs                        2,107 um2          8.36 x 28 um each
+   Core at 52%                       12,474 um2         (4,379 + 2,107) / 0.52
+   Core height                       103.68 um          384 rows of 0.27 um
+   Core width                        120.312 um         2,228 sites of 0.054 um
+   Die                               122.472 x 105.84   1.08 um from core to die on every side
+   Utilization at the start          52.6%              taps included
+   ================================  =================  ===========================================
+
+The height is chosen so that the top comes out at about 5:1. With a die of
+width ``W`` and height ``H``, a spine of 75 um, two channels of 11 um, core
+margins of 1.3 um and strips of 4 and 8 um, the top is ``4 W + 100`` by
+``H + 12``. Setting that ratio to 5 with ``W H`` fixed by the area above gives
+``H`` near 106 um and ``W`` near 122 um, so the core has 384 rows. The site
+count is rounded up to 4 modulo 8, which makes the die width an odd multiple of
+half the M5 pitch (24 nm). Every copy, mirrored or not, can then start on the
+0.432 um grid with its north and south pins on the top's M5 tracks.
+
+If you change ``LINES`` or the synthesis settings, the width follows on the
+next run. Derive ``core_rows`` in ``flow/wdb_chan/setup.tcl`` again as above
+when the area moves the top away from 5:1, because the M6 bands and the top's
+budgets follow the height. The first synthesis with LINES = 64 gave 6,152 um2
+of cells, and 432 rows then made a die of 138.9 x 118.8 um.
+
+SRAMs
+-----
+
+The nine SRAMs stand in two rows on the outer side, within the outer 60% of
+the width, found by their master and ordered by bank number, with the
+byte-enable SRAM last. Bank ``j`` sits below
+bank ``j + 4`` in the same column, so one column serves the same byte lanes of
+both bursts. The ``fakeregfile`` pins are all on its west edge (M4), and
+neighboring columns are mirrored so that two columns share one pin channel.
+
+.. table:: SRAM columns from the outer edge (partition coordinates)
+
+   ======  ============  ===========  =================================================
+   Column  x (um)        Orientation  Contents and pin side
+   ======  ============  ===========  =================================================
+   A       7.360         MY           banks 0 and 4, pins east into channel 1
+   B       23.328        R0           banks 1 and 5, pins west into channel 1
+   C       34.144        MY           banks 2 and 6, pins east into channel 2
+   D       50.112        R0           banks 3 and 7, pins west into channel 2
+   E       60.928        MY           byte-enable SRAM, pins east toward the core logic
+   ======  ============  ===========  =================================================
+
+The rows start at y = 32.40 um and 62.64 um. The band below them, 31 um high,
+holds the launch pipeline, and the 6 um strip along the outer edge holds the
+feedthrough register. Mirrored SRAMs are shifted by 16 nm so that their pins
+sit under an M5 track as the others' do.
+
+Every SRAM has a halo of 1.08 um in which no row is made. Each pin channel is
+7.56 um wide between the macros, which leaves rows 5.4 um wide and 58.2 um
+long (314 um2) for the four SRAMs that face it. Every SRAM input needs about
+50 ps of hold at every corner, about five buffers for each of some 650 input
+nets. About 3,250 BUFx2 (0.073 um2) take 237 um2, which the two channels hold
+at 38% of their rows. A soft blockage keeps global placement out of the
+channels, so the room stays free for hold repair.
+
+Reserved M6 bands
+-----------------
+
+The top routes the far partition's credits, configuration, events, reset, clock
+and scan over the near partition on M6. Three horizontal bands are reserved for
+it, each the middle third of one third of the height, at the same heights in
+every placement. The partition has an M6 routing blockage over each band, and
+neither its signal wires nor its straps use M6 there. Its abstract leaves M6
+open over the bands and closed elsewhere.
+
+.. table:: M6 bands (partition and top alike, from the partition's south edge)
+
+   ====  ==================  ==========
+   Band  y (um)              Height
+   ====  ==================  ==========
+   0     11.712 to 23.616    11.904 um
+   1     47.040 to 58.752    11.712 um
+   2     82.368 to 94.080    11.712 um
+   ====  ==================  ==========
+
+Each band edge is rounded to 0.192 um, the common pitch of M4 and M6, so the
+first band is one pitch taller than the others.
+
+Pins
+----
+
+Pins are placed by script in a fixed order, so that the order is the same in
+every run.
+
+.. table:: Partition pins by edge
+
+   =====  ======  ==================================================  ==============================
+   Edge   Layer   Ports                                               Placement
+   =====  ======  ==================================================  ==============================
+   East   M4      ``in_valid``, ``in_addr``, ``in_be``, ``in_data``   outside the bands, spread evenly
+   East   M6      ``ft_in_*``                                         nearest free M6 track to the
+                                                                      matching ``in_*`` pin, off the
+                                                                      straps and out of the bands
+   East   M4      ``evt_*``, ``in_credit``                            band 0
+   East   M4      ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,       band 1
+                  ``scan_out``
+   East   M4      ``cfg_*``                                           band 2
+   West   M4      ``ft_out_*``                                        at exactly the height of the
+                                                                      matching ``in_*`` pin
+   North  M5      ``cs_*``                                            four tracks apart, centered at
+                                                                      65% of the width
+   South  M5      ``phy_*``                                           spread over the edge, each bus
+                                                                      in index order from the outer
+                                                                      edge
+   =====  ======  ==================================================  ==============================
+
+Because ``ft_out_*`` lies level with ``in_*``, the far partition's inputs lie
+straight across the channel from the near partition's feedthrough outputs. The
+signals that fly over the near partition have their pins inside the bands, on
+M4, so the top drops from its band wire to the pin in the channel. In a
+mirrored copy the order along the north and south edges is reversed.
+
+Power
+-----
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) run over
+the whole core, SRAMs included, and reach the SRAMs' M4 supply pins through a
+macro grid. M6 straps (0.288 um, 5.4 um pitch) are laid only between the bands,
+from 1 um off each band edge, and are the partition's supply pins. The grid
+builder warns that 54 M4 to M5 vias could not be made where an M5 strap only
+partly covers an SRAM's M4 pin at the macro's edge. Both nets pass the
+connectivity check.
+
+Top level
+=========
+
+The top reads the partition as a block from its abstract and timing views,
+which are written from the partition after its clock tree, one corner in each
+session. The views are written from the constraints without their driving
+cells, because a timing view would otherwise count the driving cell of every
+input, the clock's included, into its arcs. The partitions sit 4.032 um above
+the die's south edge, on the 48 nm M5 pitch and the 192 nm common pitch of M4
+and M6.
+
+.. table:: Top-level sizes
+
+   ==========================  ==================  ====================================
+   Region                      Size (um)           Contents
+   ==========================  ==================  ====================================
+   Die                         589.896 x 117.99    5.0:1
+   ``u_chan0``, ``u_chan1``    x = 1.296, 134.784  R0
+   Spine                       257.256 to 332.640  75.384 um wide, full height
+   ``u_chan2``, ``u_chan3``    x = 332.640,        MY
+                               466.128
+   Channels                    11.016              clock and scan buffers
+   South strip                 4.032               PHY port buffers
+   North strip                 8.118               link port buffers, clock to the far
+                                                   partitions
+   ==========================  ==================  ====================================
+
+Each channel and the spine come out a quarter M5 pitch over a multiple of the
+0.432 um grid, because the partition width is one. Channels must stay at or
+under 12 um, and the floorplan stops if one does not.
+
+North pin band
+--------------
+
+The network, APB, clock and reset ports (1,321 pins) enter on the north edge
+over the spine, from 1.5 um inside each of its edges. M5 offers every second
+track and M7 every track there, 1,885 places in all, and the pins are spread
+over them in the order ``nw0_*``, clocks and resets, ``apb_*``, ``nw1_*``. The
+top's M5 and M7 straps are cut back 6 um below the north edge over the spine, so
+that every pin has its track free. The rows under that band are fed along their
+rails from straps outside the spine.
+
+The scan inputs stand on M5 west of the band and ``scan_en`` with the scan
+outputs east of it. Each ``csC_*`` port is placed on the north edge straight
+above the partition pin that it reaches, and each ``phyC_*`` port on the south
+edge straight below it.
+
+Power
+-----
+
+The top's rails and M5 straps serve the spine, channels and strips. M7 straps
+(0.544 um, 10.8 um pitch) cross the partitions and join their M6 straps through
+vias at a 78 nm cut pitch, which the V6 spacing rule needs. M8 (1.6 um, 12 um
+pitch) and M9 (1.6 um, 24 um pitch) form the mesh, with M8 to M9 vias at a
+114 nm cut pitch. Each rail's M9 straps are thus 24 um apart, within the 50 um
+between feed points that the architecture plan's power section asks for.
+
+Scan
+====
+
+After the floorplan every ``DFFHQN*`` flop is replaced by ``SDFHx1`` of the
+same threshold flavor (``scripts/scan_swap.tcl``), with SE on ``scan_en``. The
+swap stops on any other flop type, because it has no scan twin. After the
+first global placement ``scripts/scan_stitch.tcl`` sorts the scan flops by the
+clock port that they trace back to, orders each clock's flops along a
+serpentine of 5 um strips, and cuts that order into equal chains. A chain never
+ends on a synchronizer's first stage (``*stage1_q*``). SDFHx1 has only QN, so
+every chain inverts at each flop. ``scan_en`` then gets a buffer tree by
+location, at most 24 pins a leaf buffer and 12 buffers a branch, which repair
+leaves alone. Placement does not buffer ``scan_en`` before that.
+
+.. table:: Scan chains
+
+   ==============  ======  ============================  =====================
+   Level           Clock   Ports                         Flops a chain
+   ==============  ======  ============================  =====================
+   ``wdb_chan``    clk     ``scan_in[0..7]``             834 or 835
+   ``opuwo_wdb``   clk     ``scan_in[32..37]``           1,007 or 1,008
+   ``opuwo_wdb``   apb     ``scan_in[38..39]``           114
+   ==============  ======  ============================  =====================
+
+Running the flow
+================
+
+Run make from the repository root. Each stage writes a database, a DEF and a
+netlist to ``build/flow/<level>/`` and is run again only when its script, its
+settings or the stage before it change. A stage that fails leaves no database,
+so a later stage never starts from a stale one.
+
+.. table:: Make targets
+
+   ====================  ========================================================
+   Target                Result
+   ====================  ========================================================
+   ``chan-floorplan``    die, SRAMs, rows and taps, bands, pins, scan swap
+   ``chan-pdn``          partition power grid
+   ``chan-place``        global placement, chains, ``scan_en`` tree, repair of
+                         slew, load and setup, legalization, reports
+   ``chan-place-check``  ``scripts/check_floorplan.py`` on the placed partition
+   ``ci-place``          the three partition stages and the floorplan check on
+                         four threads, as run in CI
+   ``chan-cts``          clock tree, setup and hold repair
+   ``chan-abstract``     abstract LEF and a timing view for each corner
+   ``top-floorplan``     top die, partitions, pins, scan swap
+   ``top-pdn``           top power grid
+   ``top-place``         top placement, chains, ``scan_en`` tree and repair
+   ``top-place-check``   the floorplan check at the top
+   ``chan-pictures``     a picture of each partition stage, also ``top-pictures``
+   ``doc-pictures``      the placed pictures of both levels, copied into ``doc/``
+   ====================  ========================================================
+
+Checks in the stages
+--------------------
+
+Every stage stops with an error, and make with it, on any of these faults. The
+``ci-place`` target therefore fails on a bad netlist or constraint file before
+the early sign-off run reads its DEF.
+
+.. table:: Checks made by the stages
+
+   =======================  ================================  ==========================================
+   Fault                    Stages                            How it is found
+   =======================  ================================  ==========================================
+   A constraint that        every stage that reads the        Queries are read without ``-quiet``, and
+   matches nothing          constraints                       any warning while reading stops the run.
+   An unconstrained         placement, clock tree             ``check_setup -verbose`` must print
+   endpoint                                                   nothing: no endpoint without a check, no
+                                                              port without a delay, no unclocked
+                                                              register, no loop.
+   An illegal macro         floorplan, placement, clock tree  Each macro is fixed, inside the core, in
+                                                              an allowed orientation (R0 or MY), clear
+                                                              of every other macro, with every signal
+                                                              pin on a routing track of its layer.
+                                                              ``check_placement`` covers the cells.
+   An unconnected supply    power grid, placement, clock      Every supply pin of every instance is on
+                            tree                              a supply net of its kind, and each supply
+                                                              net passes ``check_power_grid``.
+   =======================  ================================  ==========================================
+
+New cells from repair, the ``scan_en`` tree and the clock tree get their
+supply pins joined before the checks run.
+
+``scripts/check_floorplan.py`` then holds the placed design and the flow's
+settings to the targets: utilization at the start, halos, SRAM columns and
+orientation, pin sides and the ``ft_out_*`` heights, the M6 bands and straps,
+the top routing layer, the chains and, at the top, aspect, channels, spine,
+pin band and mesh. It fails on any miss and on a file that it cannot read.
+
+Tool-specific additions, such as the routability estimate after placement,
+are sourced from the file that ``FLOW_HOOKS`` names, so the stage scripts
+keep to OpenROAD's commands.
+
+Results
+=======
+
+.. figure:: floorplan_wdb_chan.png
+   :width: 70%
+
+   Partition after placement, with standard cells and M1 to M4 hidden. The
+   shaded stripes are the M6 bands, the outlines between SRAM columns the
+   soft blockages over the pin channels.
+
+The figures below come from placement estimates of the wires, the SS corner
+with 5% derate and 30 ps of setup uncertainty, and the typical-only SRAM view,
+so they are estimates. Before the clock tree the clocks are ideal.
+
+.. table:: Partition (LINES = 48, four threads)
+
+   ===============================  ===============  ===============
+   Figure                           Placement        Clock tree
+   ===============================  ===============  ===============
+   Utilization                      54%              56%
+   Standard cells                   27,731           30,233
+   SLVT share                       10.2%            9.0%
+   Setup WNS at SS                  +49.8 ps         +23.0 ps
+   Hold WNS at FF                   -8.2 ps (ideal)  +10.0 ps
+   Clock latency and skew at SS     ideal            232 to 256 ps, 25 ps
+   Hold buffers                                      about 2,000
+   Run time                         51 s             about 40 s
+   ===============================  ===============  ===============
+
+The worst setup path after placement starts at ``cs_offer_ready`` (600 ps
+input budget) and ends at ``u_line_dir.open_count``, with 49.8 ps to spare.
+Before setup repair it missed by 101 ps, at ``u_drain_sched.choice_onehot_q``.
+The routability estimate after placement found no congestion.
+
+.. table:: Top level on the partition's views (placement)
+
+   ===============================  =========================================
+   Figure                           Value
+   ===============================  =========================================
+   Die                              589.9 x 118.0 um, 5.0:1
+   Standard cells of the top        29,447, 4.3% LVT, no SLVT
+   Setup WNS at SS                  +125 ps, ideal clocks
+   Worst setup path                 ``u_core_cfg.event_q[22]`` to
+                                    ``u_core_cfg.count_high_q[367]``
+   Hold WNS at FF                   -6.0 ps, ideal clocks, before repair
+   Run time                         about 2 minutes for the three stages
+   ===============================  =========================================
+
+In ideal mode the partition's timing view places its registers at the ideal
+clock edge, the same as the top's own registers, so the top's figures assume
+that its tree will be balanced to the partitions' insertion delay. The top's
+raw resets ``rst_n`` and ``apb_presetn`` have a maximum delay but no input
+delay in ``constraints/opuwo_wdb.async.sdc``, so their paths to the first
+reset synchronizer stages are untimed and the top's placement stops at the
+constraint check. The figures above were taken with a zero input delay added
+on both ports.

@@ -1,0 +1,272 @@
+# Flow library for ASAP7
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results_dir $::env(FLOW_RESULTS)
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 2}]
+set_thread_count $thread_count
+
+# Load the layout tool's own additions to the stages, if the make include names
+# a file of them
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+# Run a stage's addition, if there is one
+proc run_hook {name args} {
+  if {[llength [info commands ::hook_$name]] > 0} {
+    ::hook_$name {*}$args
+  }
+}
+
+# Threshold flavors that synthesis may choose
+set vt_tags {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+
+# Read the technology, cell and SRAM abstracts
+proc read_platform_lefs {} {
+  global platform_dir vt_tags
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeregfile_64x64.lef
+  read_lef $platform_dir/lef/fakeregfile_128x64.lef
+}
+
+# Read slow and fast Liberty for every flavor
+# The SRAM has a typical view only, so it serves both corners.
+proc read_platform_libs {{corners {slow fast}}} {
+  global platform_dir vt_tags vt_names
+  set lib_dir $platform_dir/lib/NLDM
+  define_corners {*}$corners
+  foreach corner $corners {
+    set suffix [dict get {slow SS fast FF} $corner]
+    foreach tag $vt_tags {
+      set vt [dict get $vt_names $tag]
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    if {[info exists ::block_libs] && [dict exists $::block_libs $corner]} {
+      read_liberty -corner $corner [dict get $::block_libs $corner]
+    }
+  }
+}
+
+# Set wire estimates
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average.
+proc set_flow_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+}
+
+# Read the block's constraints, which carry the derates and uncertainty
+# A query that finds nothing is only a warning, and the command around it then
+# constrains nothing. The queries are therefore read without -quiet, and any
+# warning stops the run.
+proc read_flow_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+  foreach command $queries {
+    rename ::$command ::flow_quiet_$command
+    proc ::$command {args} "::flow_quiet_$command {*}\[lsearch -all -inline -not -exact \$args -quiet\]"
+  }
+  set failed [catch {tee -variable messages [list read_sdc $sdc]} result]
+  foreach command $queries {
+    rename ::$command {}
+    rename ::flow_quiet_$command ::$command
+  }
+  if {$failed} {
+    error "constraints: $sdc failed to read: $result"
+  }
+  set warnings [regexp -all -line -nocase {^\W*(warning|error)} $messages]
+  if {$warnings > 0} {
+    error "constraints: reading $sdc gave warnings ($warnings)"
+  }
+  puts "constraints: $sdc read without warnings"
+}
+
+# Check that every endpoint is timed
+# check_setup prints nothing when all its checks pass. Timing is brought up to
+# date first, so that only its own findings are caught.
+proc check_timing_setup {} {
+  report_worst_slack -max
+  tee -variable findings {check_setup -verbose}
+  set findings [string trim $findings]
+  if {$findings ne ""} {
+    puts $findings
+    error "timing setup: constraints leave gaps, first: [lindex [split $findings \n] 0]"
+  }
+  puts "timing setup: every endpoint constrained, no unclocked register, no loop"
+}
+
+# Count a macro's signal pin shapes that miss the routing tracks of their layer
+proc pins_off_track {inst} {
+  set block [ord::get_db_block]
+  set transform [$inst getTransform]
+  set missed 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[lsearch {POWER GROUND} [$mterm getSigType]] >= 0} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $rect
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set center [expr {([$rect yMin] + [$rect yMax]) / 2}]
+          set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridY]}]
+        } else {
+          set center [expr {([$rect xMin] + [$rect xMax]) / 2}]
+          set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridX]}]
+        }
+        if {[lsearch -integer -sorted $tracks $center] < 0} {
+          incr missed
+        }
+      }
+    }
+  }
+  return $missed
+}
+
+# Check macro placement
+# Every macro is fixed, inside the core, on the manufacturing grid with its
+# pins on the routing tracks, in one of the allowed orientations and clear of
+# every other macro.
+proc check_macros {orients} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[lsearch {FIRM FIXED LOCKED COVER} [$inst getPlacementStatus]] < 0} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name outside the core"
+    }
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name off the manufacturing grid"
+    }
+    set missed [pins_off_track $inst]
+    if {$missed > 0} {
+      lappend faults "$name has $missed pin shapes off the routing tracks"
+    }
+    if {[lsearch $orients [$inst getOrient]] < 0} {
+      lappend faults "$name in [$inst getOrient], allowed $orients"
+    }
+    foreach other $boxes {
+      lassign $other other_name other_box
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $box]
+  }
+  if {[llength $boxes] == 0} {
+    error "macros: no macro found"
+  }
+  if {[llength $faults] > 0} {
+    puts [join $faults \n]
+    error "macros: [llength $faults] faults, first: [lindex $faults 0]"
+  }
+  puts "macros: [llength $boxes] placed legally"
+}
+
+# Join supply pins, new cells included
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Check that every supply pin is on a supply net of its kind and that each
+# supply net is one connected grid
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ne "POWER" && $kind ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "supplies: [llength $open] supply pins off their net, first [lindex $open 0]"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[lsearch {POWER GROUND} [$net getSigType]] >= 0} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "supplies: no supply net"
+  }
+  foreach name $nets {
+    if {![check_power_grid -net $name]} {
+      error "supplies: the grid of $name is not connected"
+    }
+  }
+  puts "supplies: every supply pin connected, grids of [join $nets { and }] whole"
+}
+
+# Bar cells that have no scan twin or that crowd the pins
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+  unset_dont_use {HB*_ASAP7*}
+}
+
+# Save a stage for this tool and as DEF for the others
+proc save_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results_dir/$name.v
+  puts "saved $results_dir/$name.odb, .def and .v"
+}
+
+# Load a saved stage with its libraries
+proc load_stage {name {corners {slow fast}}} {
+  global results_dir
+  read_platform_libs $corners
+  read_db $results_dir/$name.odb
+  set_flow_rc
+}
+
+# Round a length up or down to a grid
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}

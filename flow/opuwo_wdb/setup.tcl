@@ -1,0 +1,60 @@
+# Top level settings
+
+set design opuwo_wdb
+set partition_master wdb_chan
+
+# Partition views
+set partition_dir $::env(FLOW_PARTITION)
+set block_libs [dict create slow $partition_dir/wdb_chan_slow.lib fast $partition_dir/wdb_chan_fast.lib]
+
+# Die and strips
+set site_width 0.054
+set row_height 0.27
+set core_margin_x 1.296
+set core_margin_y 1.08
+set south_strip 4.032
+set north_strip 8.0
+set placement_grid 0.432
+
+# Partitions west to east, with the channel and spine widths they leave
+set partitions {u_chan0 R0 u_chan1 R0 u_chan2 MY u_chan3 MY}
+set channel_width 10.8
+set channel_limit 12.0
+set spine_width 75.0
+set partition_halo 1.08
+
+# North-edge pin band over the spine
+set pin_band_margin 1.5
+set pin_band_depth 6.0
+set scan_pin_step 2
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_spacing 0.32
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_spacing 1.6
+set m8_strap_pitch 12.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.6
+set m9_strap_pitch 24.0
+
+# Routing and taps
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set tap_distance 25
+
+# Scan chains of the top's own flops: six on clk, two on apb_pclk
+set scan_chains {}
+for {set k 32} {$k < 40} {incr k} {
+  set clock [expr {$k < 38 ? "clk" : "apb_pclk"}]
+  lappend scan_chains [list $clock "scan_in\[$k\]" "scan_out\[$k\]"]
+}
+
+# Placement
+set place_density 0.6

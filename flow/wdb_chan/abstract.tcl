@@ -1,0 +1,61 @@
+# Channel partition abstract and timing views
+
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/setup.tcl
+
+# Load one corner per session
+# With both corners loaded the fast view would take the slow clock-to-output.
+set corner $::env(FLOW_CORNER)
+load_stage 4_cts $corner
+set ::clock_tree_built 1
+
+# Read the constraints without the port drivers
+# A timing view counts an input's driving cell into every arc from that port,
+# the clock's included, and the top puts its own drivers in front of it.
+rename ::set_driving_cell ::flow_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_flow_constraints
+rename ::set_driving_cell {}
+rename ::flow_set_driving_cell ::set_driving_cell
+estimate_parasitics -placement
+
+# Write the timing view of this corner
+write_timing_model -corner $corner -library_name wdb_chan_$corner $results_dir/wdb_chan_$corner.lib
+
+# Write the abstract once, from the slow session
+if {$corner ne "slow"} {
+  exit
+}
+set abstract $results_dir/wdb_chan.lef
+write_abstract_lef -bloat_occupied_layers $abstract.full
+
+# Open the M6 bands in the abstract
+# The tool closes every layer in use over the whole block, but the top routes
+# its own wires across the partition in the bands.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {[$die dx] / double($dbu)}]
+set m6_rects {}
+set low 0.0
+foreach band [concat $m6_bands [list [list $die_height $die_height]]] {
+  lassign $band band_low band_high
+  if {$band_low > $low} {
+    lappend m6_rects [format "     RECT  0 %.3f %.3f %.3f ;" $low $width $band_low]
+  }
+  set low $band_high
+}
+set input [open $abstract.full]
+set text [read $input]
+close $input
+set obstructions [string first "\n  OBS\n" $text]
+set tail [string range $text $obstructions end]
+set pattern "(LAYER M6 ;\n)\\s*RECT\[^\n\]*\n"
+if {$obstructions < 0 || ![regsub $pattern $tail "\\1[join $m6_rects \n]\n" tail]} {
+  error "abstract: no M6 obstruction to open"
+}
+set text "[string range $text 0 [expr {$obstructions - 1}]]$tail"
+set output [open $abstract w]
+puts -nonewline $output $text
+close $output
+puts "abstract: wrote $abstract with [llength $m6_rects] M6 obstructions around the bands"

@@ -1,0 +1,86 @@
+# Channel partition settings
+
+set design wdb_chan
+
+# Floorplan
+set target_utilization 0.52
+set site_width 0.054
+set row_height 0.27
+set core_rows 384
+set core_margin 1.08
+set placement_grid 0.432
+
+# Reserved M6 bands for the top's wires
+set band_count 3
+set band_grid 0.192
+
+# SRAM columns and rows
+set sram_halo 1.08
+set outer_strip 6.0
+set pin_channel 7.56
+set launch_band 30.0
+set sram_row_grid 2.16
+
+# Pins
+set pin_corner_keepout 2.0
+set cs_pin_center 0.65
+set cs_pin_step 4
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_clearance 1.0
+
+# Routing and taps
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set tap_distance 25
+
+# Scan chains: clock port, scan input and output ports
+set scan_chains {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend scan_chains [list clk "scan_in\[$k\]" "scan_out\[$k\]"]
+}
+
+# Placement
+set place_density 0.62
+
+# Clock tree and hold
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin 10
+
+# Die and band heights follow from the rows
+set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Each band is the middle third of one third of the height.
+set m6_bands {}
+for {set k 0} {$k < $band_count} {incr k} {
+  set third [expr {$die_height / $band_count}]
+  set low [format %.3f [expr {round(($k * $third + $third / 3.0) / $band_grid) * $band_grid}]]
+  set high [format %.3f [expr {round(($k * $third + 2.0 * $third / 3.0) / $band_grid) * $band_grid}]]
+  lappend m6_bands [list $low $high]
+}
+
+# M6 strap pairs fill the spaces between the bands
+set m6_strap_starts {}
+set m6_strap_intervals {}
+set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set space_low $core_margin
+foreach band [concat $m6_bands [list [list [expr {$die_height - $core_margin}] $die_height]]] {
+  lassign $band band_low band_high
+  set start [expr {$space_low + $m6_strap_clearance}]
+  while {$start + $pair_height <= $band_low - $m6_strap_clearance} {
+    lappend m6_strap_starts [format %.3f $start]
+    lappend m6_strap_intervals [list [format %.3f $start] [format %.3f [expr {$start + $pair_height}]]]
+    set start [expr {$start + $m6_strap_pitch}]
+  }
+  set space_low $band_high
+}
