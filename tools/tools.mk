@@ -5,11 +5,11 @@ PNR := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# Synthesis and layout run on four threads, the other tools on two
+# Synthesis, layout and equivalence run on four threads
 SYNTH_THREADS ?= 4
 FLOW_THREADS ?= 4
-EQUIV_THREADS ?= 2
-EQUIV_WALL_S ?= 3600
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1200
 PNR_FLAGS = -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Synthesize one level into its folder
@@ -23,20 +23,23 @@ define synthesize
 	@grep -E "FLOW-040|FLOW-046|Warning" $(3)/synth.log || true
 endef
 
-# Prove a synthesized netlist equal to the RTL
+# Prove a netlist equal to the RTL
 # The checker refuses inputs in its own folder and paths through links, so it
-# runs in the real folder with its inputs one level below.
-# $(1) top, $(2) synthesis folder, $(3) work folder, $(4) clocks
+# runs in the real folder with its inputs one level below. Ports that only the
+# netlist has (scan outputs) are taken off both designs, and the hints come
+# from the synthesis run that made the netlist.
+# $(1) top, $(2) synthesis folder, $(3) work folder, $(4) clocks, $(5) netlist, $(6) ports to take off
 define prove_equal
-	@echo "prove $(2)/synth.v equal to the RTL of $(1) in $(3)"
+	@echo "prove $(5) equal to the RTL of $(1) in $(3)"
 	@rm -rf $(3)
 	@mkdir -p $(3)/in
-	@cp $(2)/synth.v $(3)/in/net.v
+	@python3 scripts/drop_ports.py --output $(3)/in/net.v $(5) $(6)
 	@cp -r $(2)/stages $(3)/in/stages
-	@$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions \
+	@$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions $(addprefix --remove-port ,$(6)) \
 	    --findings $(3)/in/ref.found -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
 	@python3 tools/eqcheck_job.py --top $(1) --clocks "$(4)" --constant scan_en=0 \
 	    --findings $(3)/in/ref.found --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
 	    $(SLOW_LIBS) > $(3)/job.yaml
-	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml
+	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -h "Verdict" $(3)/run.log
 endef
