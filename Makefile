@@ -23,7 +23,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-chan synth-top synth-flat counts equiv-chan bench early-chan early-top
+.PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top
 
 # Synthesis of the partition, of the top around it, and of the whole for counting
 synth: synth-chan synth-top
@@ -49,9 +49,12 @@ runs/cell_counts.csv: scripts/cell_counts.py $(SYNTH_DIR)/wdb_chan/synth.v $(SYN
 	    wdb_chan=$(SYNTH_DIR)/wdb_chan/synth.v opuwo_wdb=$(SYNTH_DIR)/opuwo_wdb/synth.v \
 	    flat=$(SYNTH_DIR)/opuwo_wdb_flat/synth.v:units
 
-# Equivalence of the partition netlist with its RTL
+# Equivalence of the partition's netlists with its RTL
 equiv-chan: $(SYNTH_DIR)/wdb_chan/synth.v
-	$(call prove_equal,wdb_chan,$(SYNTH_DIR)/wdb_chan,$(BUILD)/equiv/wdb_chan,clk)
+	$(call prove_equal,wdb_chan,$(SYNTH_DIR)/wdb_chan,$(BUILD)/equiv/wdb_chan,clk,$<,)
+
+equiv-chan-place: $(CHAN_DIR)/3_place.odb
+	$(call prove_equal,wdb_chan,$(SYNTH_DIR)/wdb_chan,$(BUILD)/equiv/wdb_chan_place,clk,$(CHAN_DIR)/3_place.v,scan_out)
 
 # Testbench on the RTL, as sign-off runs it
 bench:
