@@ -19,8 +19,11 @@ CHAN_SDC_FILES := constraints/wdb_chan.func.sdc constraints/environment.sdc
 TOP_SDC_FILES := constraints/opuwo_wdb.func.sdc constraints/opuwo_wdb.async.sdc constraints/environment.sdc
 
 include tools/tools.mk
--include flow/flow.mk
--include model/model.mk
+include tools/sim.mk
+include flow/flow.mk
+include model/model.mk
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top

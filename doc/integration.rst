@@ -57,6 +57,11 @@ and each reset passes a two-flop synchronizer in its own domain.
 * Hold ``rst_n`` low for at least two ``clk`` periods and ``apb_presetn`` low
   for at least two ``apb_pclk`` periods. Either may be asserted and released
   at any time, alone or together, in any order.
+* At power-up, hold each reset for at least four periods of its own clock.
+  Every register starts unknown, and the four-state check (see *Scan and
+  four-state checks*) showed ``apb_pready`` and ``apb_pslverr`` unknown
+  for a few APB cycles after a reset of two periods, and the synthesized
+  netlists' ``nwN_ready`` unknown for good. Three periods passed there.
 * A core reset need not last an ``apb_pclk`` period. The core keeps asking for
   its configuration until it has loaded one, so the APB side always answers,
   however short the reset was.
