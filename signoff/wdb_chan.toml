@@ -1,0 +1,90 @@
+# Opuwo-WDB channel partition
+include = "signoff/wdb_chan.limits.toml"
+design = "designs/wdb_chan.json"
+
+[files]
+synth = "build/synth/wdb_chan/synth.v"
+def = "build/flow/wdb_chan/6_final.def"
+gds = "build/flow/wdb_chan/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wdb_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdb_chan.shift.sdc"]
+
+# Line store SRAM, with the bench's model of its real pins
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# SRAM power is an estimate
+[power]
+macro_mw.fakeregfile_64x64 = 2.5
+
+# Partition port budgets, derived in the partition port budgets document
+[[timing.port]]
+name = ["rst_n", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["in_valid", "in_addr", "in_data", "in_be", "ft_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["ft_out_*"]
+modes = ["func"]
+output_ns = [-0.03, 0.50]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["in_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cs_offer_ready", "cs_launch_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["cs_offer_valid", "cs_offer"]
+modes = ["func"]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["phy_alert"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["phy_wrdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
