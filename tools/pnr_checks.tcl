@@ -10,3 +10,35 @@ proc hook_place {report_dir} {
     puts "routability: congested, see $report"
   }
 }
+
+# Bound the skew of the clock tree
+# The tree builder otherwise spends skew on data paths, which breaks the
+# sign-off skew limit at the port registers.
+proc hook_cts_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
+
+# Count the violations that the detailed route left
+# The router's own check runs without routing anything and writes every
+# violation, opens included, to the report.
+proc hook_route_check {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "route: the check wrote no report"
+  }
+  set input [open $report]
+  set count [regexp -all -line {^violation type:} [read $input]]
+  close $input
+  puts "route: $count violations after the detailed route, see $report"
+  return $count
+}
+
+# Repair timing on the extracted route
+# The router's own repair extracts, repairs, routes the changes and undoes a
+# round that loses, so that paths that grew in detailed routing are mended.
+proc hook_route_repair {rules setup_margin hold_margin slew_margin cap_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
