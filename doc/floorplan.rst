@@ -16,8 +16,8 @@ on the east. ``u_chan0`` and ``u_chan1`` are placed R0, ``u_chan2`` and
    four partitions, the channels, the spine and the M9 straps.
 
 The scripts are in ``flow/`` and follow OpenROAD's commands. ``flow/common.tcl``
-reads the ASAP7 platform's technology and cell abstracts, the SS and FF Liberty
-of the RVT, LVT and SLVT cells and the ``fakeregfile`` views from
+reads the ASAP7 platform's technology and cell abstracts, the SS, TT and FF
+Liberty of the RVT, LVT and SLVT cells and the ``fakeregfile`` views from
 ``$FLOW_HOME/platforms/asap7`` at run time. Each level has its own settings
 file, ``setup.tcl``, and one script a stage. Which tool runs the scripts is
 stated in ``tools/README.rst``.
@@ -167,7 +167,7 @@ Top level
 =========
 
 The top reads the partition as a block from its abstract and timing views,
-which are written from the partition after its clock tree, one corner in each
+which are written from the routed partition (``6_final``), one corner in each
 session. The views are written from the constraints without their driving
 cells, because a timing view would otherwise count the driving cell of every
 input, the clock's included, into its arcs. The partitions sit 4.032 um above
@@ -231,8 +231,16 @@ clock port that they trace back to, orders each clock's flops along a
 serpentine of 5 um strips, and cuts that order into equal chains. A chain never
 ends on a synchronizer's first stage (``*stage1_q*``). SDFHx1 has only QN, so
 every chain inverts at each flop. ``scan_en`` then gets a buffer tree by
-location, at most 24 pins a leaf buffer and 12 buffers a branch, which repair
-leaves alone. Placement does not buffer ``scan_en`` before that.
+location, at most 24 pins a leaf buffer and 12 buffers a branch. Placement
+does not buffer ``scan_en`` before that, and repair buffers the tree's long
+upper nets afterwards to keep the slew limit.
+
+Each chain's scan input passes through two ``HB4xp67`` delay cells placed at
+its first flop. The scan input's budget counts from the mean clock arrival, so
+the first flop's clock comes later than the data by the derate of the clock
+path (about 45 ps at SS over a 270 ps tree). The flow times only the functional
+mode, in which ``scan_in`` is held, so hold repair never sees that path. The
+two cells add about 140 ps at SS and 70 ps at FF, against a 4.5 ns budget.
 
 .. table:: Scan chains
 
@@ -244,13 +252,82 @@ leaves alone. Placement does not buffer ``scan_en`` before that.
    ``opuwo_wdb``   apb     ``scan_in[38..39]``           114
    ==============  ======  ============================  =====================
 
+Clock trees
+===========
+
+Both levels build their trees with the tree builder on the placed design. Clock
+wires are estimated on M5, where most of the tree is routed, and the skew of
+each tree is held to 30 ps, so that the registers on port paths stay near the
+mean clock arrival that the port budgets count from.
+
+In the partition the nine SRAMs' ``wclk`` and ``rclk`` pins are taken off the
+clock net before the tree is built. The tree builder would otherwise put them
+on a tree of their own, clocked well before the registers, and hold repair
+would then pad every SRAM input. Once the tree stands, each SRAM clock pin is
+joined to the nearest leaf net of the register tree that reaches ``clk``
+through buffers alone, one pin to a leaf.
+
+The top's tree drives the four partitions' ``clk`` pins as sinks whose timing
+views give their insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``). The tree builder balances each pin against the
+latest register in the view, which leaves the partition's registers on
+average before the top's. The stage therefore measures, at SS, the top's mean
+clock arrival against each pin's arrival plus the partition's mean latency,
+which the partition's view stage writes beside its views, and puts BUFx4f
+clock buffers in front of the pin, one at a time, until the gap is under half
+a buffer's delay (10 ps). It prints the comparison at SS and FF before and
+after. The budgets allow the two means to differ by 30 ps at every corner.
+
+The port budgets count from the mean clock arrival at the registers, which the
+constraints take when they are read. Every stage after the tree therefore
+estimates or extracts the wires first and reads the constraints after them.
+Read on unwired clock nets, the mean came out 120 ps early, and every port
+budget of the partition was about 60 ps too tight.
+
+Routing and views
+=================
+
+Global routing uses M2 to M6 in the partition and M2 to M7 at the top, with
+25% of each layer held back for the detailed router, and clocks from M4 up.
+A global route that cannot clear its overflow stops the stage with its
+congestion report. Timing and hold are then repaired on the routed wires.
+
+Detailed routing runs on the global route's guides. Timing is repaired once
+more on the extracted wires, because nets that the detailed router made longer
+than the global route foretold can miss by tens of picoseconds (the
+feedthrough inputs of the partition did). That repair keeps 10 ps of setup in
+hand, because sign-off's extraction read the same paths up to 6 ps slower
+than the flow's. Every repair of slew and load keeps 10% of each limit in hand
+for the wires that routing adds. The router then runs again over the
+changed cells, the stage counts the violations that remain, and the final
+stage reports that count. The final stage fills every gap in the rows with
+filler cells (the decap cells carry M1 shapes and are left out), saves the
+layout and times it on extracted parasitics at SS and FF.
+
+``flow/def_to_gds.py`` merges the routed DEF with the kit's cell layouts in
+KLayout and writes ``6_final.gds``. The kit has no layout for its
+``fakeregfile`` macros, so their cells are left empty, and any other cell
+without a layout stops the merge. At the top, the partition's own GDS stands
+in for its abstract.
+
+The partition's abstract and its timing views for SS, TT and FF are written
+from ``6_final`` by default, one corner in each session, because with several
+corners loaded the fast view would take the slow clock-to-output delays and
+hide hold misses at the top. ``CHAN_VIEW_STAGE=4_cts`` writes them from the
+clock tree instead, which lets the top start before the partition is routed.
+
 Running the flow
 ================
 
 Run make from the repository root. Each stage writes a database, a DEF and a
-netlist to ``build/flow/<level>/`` and is run again only when its script, its
-settings or the stage before it change. A stage that fails leaves no database,
-so a later stage never starts from a stale one.
+netlist to ``build/flow/<level>/``. A stage is run again when the contents of
+its inputs change, not their dates: each stage depends on a stamp in
+``build/flow/<level>/inputs/`` that ``scripts/content_stamp.py`` rewrites only
+when the hash of its input files changes. A checkout or a save without an edit
+therefore redoes nothing. Every stage reads ``flow/common.tcl``, its level's
+``setup.tcl`` and the hooks file, so an edit of those redoes the whole level.
+A stage that fails leaves no database, so a later stage never starts from a
+stale one.
 
 .. table:: Make targets
 
@@ -259,17 +336,30 @@ so a later stage never starts from a stale one.
    ====================  ========================================================
    ``chan-floorplan``    die, SRAMs, rows and taps, bands, pins, scan swap
    ``chan-pdn``          partition power grid
-   ``chan-place``        global placement, chains, ``scan_en`` tree, repair of
-                         slew, load and setup, legalization, reports
+   ``chan-place``        global placement, chains, ``scan_en`` tree, port
+                         buffers, repair of slew, load and setup, legalization
    ``chan-place-check``  ``scripts/check_floorplan.py`` on the placed partition
    ``ci-place``          the three partition stages and the floorplan check on
                          four threads, as run in CI
-   ``chan-cts``          clock tree, setup and hold repair
+   ``chan-cts``          clock tree, SRAM clocks on the leaves, setup and hold
+                         repair
+   ``chan-grt``          global route and repair on its wires
+   ``chan-route``        detailed route, repair on extracted wires, violation
+                         count
+   ``chan-final``        fill, ``6_final`` database, DEF and netlist, SPEF,
+                         extracted timing
+   ``chan-gds``          ``6_final.gds``
+   ``chan-route-check``  the floorplan check on the routed partition, with its
+                         wire layers and the free M6 bands
    ``chan-abstract``     abstract LEF and a timing view for each corner
    ``top-floorplan``     top die, partitions, pins, scan swap
    ``top-pdn``           top power grid
    ``top-place``         top placement, chains, ``scan_en`` tree and repair
-   ``top-place-check``   the floorplan check at the top
+   ``top-place-check``   the floorplan check at the top, also
+                         ``top-route-check`` on the routed top
+   ``top-cts``           top clock trees balanced against the partitions
+   ``top-grt``, ...      the top's later stages, as for the partition, through
+                         ``top-gds``
    ``chan-pictures``     a picture of each partition stage, also ``top-pictures``
    ``doc-pictures``      the placed pictures of both levels, copied into ``doc/``
    ====================  ========================================================
@@ -309,7 +399,9 @@ supply pins joined before the checks run.
 settings to the targets: utilization at the start, halos, SRAM columns and
 orientation, pin sides and the ``ft_out_*`` heights, the M6 bands and straps,
 the top routing layer, the chains and, at the top, aspect, channels, spine,
-pin band and mesh. It fails on any miss and on a file that it cannot read.
+pin band and mesh. On a routed layout (``--routed``) it also finds every
+signal wire or via above the level's top layer and, in the partition, on M6
+inside a band. It fails on any miss and on a file that it cannot read.
 
 Tool-specific additions, such as the routability estimate after placement,
 are sourced from the file that ``FLOW_HOOKS`` names, so the stage scripts
@@ -325,49 +417,68 @@ Results
    shaded stripes are the M6 bands, the outlines between SRAM columns the
    soft blockages over the pin channels.
 
-The figures below come from placement estimates of the wires, the SS corner
-with 5% derate and 30 ps of setup uncertainty, and the typical-only SRAM view,
-so they are estimates. Before the clock tree the clocks are ideal.
+The figures below are the flow's own, at SS with 5% derate and 30 ps of setup
+uncertainty for setup and at FF for hold. They rest on the typical-only SRAM
+view and, at the top, on the partition's timing views, so they are estimates.
+Placement and clock-tree figures use estimated wires, the final ones extracted
+parasitics.
 
-.. table:: Partition (LINES = 48, four threads)
+.. table:: ``wdb_chan`` (LINES = 48, four threads)
 
-   ===============================  ===============  ===============
-   Figure                           Placement        Clock tree
-   ===============================  ===============  ===============
-   Utilization                      54%              56%
-   Standard cells                   27,731           30,233
-   SLVT share                       10.2%            9.0%
-   Setup WNS at SS                  +49.8 ps         +23.0 ps
-   Hold WNS at FF                   -8.2 ps (ideal)  +10.0 ps
-   Clock latency and skew at SS     ideal            232 to 256 ps, 25 ps
-   Hold buffers                                      about 2,000
-   Run time                         51 s             about 40 s
-   ===============================  ===============  ===============
+   ==========  =========  =========  ========  ============  ============  =====  ===========
+   Stage       Setup WNS  Setup TNS  Hold WNS  Std. cells    Hold buffers  SLVT   Utilization
+   ==========  =========  =========  ========  ============  ============  =====  ===========
+   3_place     +47.0 ps   0          ideal     29,481        705           9.9%   55%
+   4_cts       +19.5 ps   0          +10.0 ps  31,113        2,338         5.6%   57%
+   5_1_grt     +0.3 ps    0          +10.6 ps  32,770        3,540         8.5%   58%
+   6_final     +10.8 ps   0          +12.2 ps  33,506        4,288         8.2%   58%
+   ==========  =========  =========  ========  ============  ============  =====  ===========
 
-The worst setup path after placement starts at ``cs_offer_ready`` (600 ps
-input budget) and ends at ``u_line_dir.open_count``, with 49.8 ps to spare.
-Before setup repair it missed by 101 ps, at ``u_drain_sched.choice_onehot_q``.
-The routability estimate after placement found no congestion.
+The partition's tree has 236 to 262 ps of latency and 26 ps of skew at SS.
+The global route cleared all overflow on real tracks (326 gcell edges stay
+over the 25% reserve, all with free tracks), with M6 the fullest layer at 71%.
+The detailed route left no violation, and no signal wire or via lies above M6
+or on M6 inside a band. The standard cells include 1,730 port buffers. The
+worst setup path at the end runs from ``ft_in_data[482]`` to the feedthrough
+register. Sign-off passes slack and electrical limits on this layout. Its
+clock check fails at SS, where 51 port registers are clocked up to 55 ps after
+the mean (the limit is 50 ps), and at TT, where three register clock pins see
+61.5 ps of slew (the limit is 60 ps).
 
-.. table:: Top level on the partition's views (placement)
+.. table:: ``opuwo_wdb`` on the routed partition's views
 
-   ===============================  =========================================
-   Figure                           Value
-   ===============================  =========================================
-   Die                              589.9 x 118.0 um, 5.0:1
-   Standard cells of the top        29,447, 4.3% LVT, no SLVT
-   Setup WNS at SS                  +125 ps, ideal clocks
-   Worst setup path                 ``u_core_cfg.event_q[22]`` to
-                                    ``u_core_cfg.count_high_q[367]``
-   Hold WNS at FF                   -6.0 ps, ideal clocks, before repair
-   Run time                         about 2 minutes for the three stages
-   ===============================  =========================================
+   ==========  =========  =========  ========  ============  ============  =====  ===========
+   Stage       Setup WNS  Setup TNS  Hold WNS  Std. cells    Hold buffers  SLVT   Utilization
+   ==========  =========  =========  ========  ============  ============  =====  ===========
+   3_place     +161.0 ps  0          ideal     28,762        703           0%     82%
+   4_cts       +35.4 ps   0          +10.0 ps  33,019        4,774         0%     83%
+   5_1_grt     +57.3 ps   0          +10.6 ps  43,437        11,230        1.7%   84%
+   6_final     +49.6 ps   0          +11.7 ps  45,577        13,371        1.6%   84%
+   ==========  =========  =========  ========  ============  ============  =====  ===========
 
-In ideal mode the partition's timing view places its registers at the ideal
-clock edge, the same as the top's own registers, so the top's figures assume
-that its tree will be balanced to the partitions' insertion delay. The top's
-raw resets ``rst_n`` and ``apb_presetn`` have a maximum delay but no input
-delay in ``constraints/opuwo_wdb.async.sdc``, so their paths to the first
-reset synchronizer stages are untimed and the top's placement stops at the
-constraint check. The figures above were taken with a zero input delay added
-on both ports.
+The top's utilization counts the four partitions. Its global route began with
+1,607 tracks of overflow and ended with 14 gcell edges over the reserve, all
+with free tracks. Its worst setup path at the end runs from ``nw1_data[460]``
+into ``u_ingress1``. Sign-off passes its slack and electrical limits, timed on
+the partition's views. Most of its hold buffers sit on the network inputs and on
+the crossbar's paths into the partitions: the top's registers see the clock
+about 530 ps after the root at SS, and the 5% derate on that path against the
+mean-arrival reference of the port budgets costs about 55 ps of hold at every
+such input.
+
+.. table:: Clock arrival at SS and FF after the top's tree
+
+   ====================================  ==============  ==============
+   Figure                                SS              FF
+   ====================================  ==============  ==============
+   Top's registers, mean                 533.3 ps        292.4 ps
+   Partition pins                        315 to 319 ps   169 to 176 ps
+   Partition registers, mean inside      222.9 ps        126.4 ps
+   Partition against the top             -8.3 to -4.2    -10.0 to -2.5
+   Same, before the delay buffers        +86 to +90      +37 to +45
+   ====================================  ==============  ==============
+
+The gap is the top's mean less the partition's (pin and inside), so a
+positive gap means that the partition's registers are clocked first. Four
+BUFx4f in front of each ``clk`` pin took it up. The partition's mean latency
+at each corner is written beside its views (``wdb_chan_<corner>.clock``).

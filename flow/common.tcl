@@ -33,14 +33,14 @@ proc read_platform_lefs {} {
   read_lef $platform_dir/lef/fakeregfile_128x64.lef
 }
 
-# Read slow and fast Liberty for every flavor
-# The SRAM has a typical view only, so it serves both corners.
+# Read Liberty of the named corners for every flavor
+# The SRAM has a typical view only, so it serves every corner.
 proc read_platform_libs {{corners {slow fast}}} {
   global platform_dir vt_tags vt_names
   set lib_dir $platform_dir/lib/NLDM
   define_corners {*}$corners
   foreach corner $corners {
-    set suffix [dict get {slow SS fast FF} $corner]
+    set suffix [dict get {slow SS typical TT fast FF} $corner]
     foreach tag $vt_tags {
       set vt [dict get $vt_names $tag]
       foreach group {AO OA SIMPLE} {
@@ -88,6 +88,10 @@ proc read_flow_constraints {{sdc ""}} {
   if {$failed} {
     error "constraints: $sdc failed to read: $result"
   }
+  # A timing update inside the file, as the mean clock arrival needs, may be
+  # the first of the session and print the fast library's missing XOR arcs
+  # (STA-1122). Those concern the library, not the constraints.
+  set messages [regsub -all -line {^.*STA-1122.*$} $messages {}]
   set warnings [regexp -all -line -nocase {^\W*(warning|error)} $messages]
   if {$warnings > 0} {
     error "constraints: reading $sdc gave warnings ($warnings)"
@@ -240,6 +244,36 @@ proc check_supplies {} {
   puts "supplies: every supply pin connected, grids of [join $nets { and }] whole"
 }
 
+# Buffer the switching inputs that have no buffer of their own
+# buffer_ports leaves out inputs held by case analysis, which still switch in
+# the shift mode. An input that drives only buffers or delay cells, such as
+# scan_en into its tree or a scan input into its delay line, is left alone,
+# because one more buffer there would drive the tree's long top nets alone.
+# The clocks are left alone too.
+proc buffer_held_inputs {buffer_cell clock_ports} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch $clock_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      continue
+    }
+    set name [regsub -all {\W} [$bterm getName] _]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name ${name}_input -net_name ${name}_input
+    incr count
+  }
+  puts "port buffers: $count more inputs buffered"
+}
+
 # Bar cells that have no scan twin or that crowd the pins
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -261,6 +295,31 @@ proc load_stage {name {corners {slow fast}}} {
   read_platform_libs $corners
   read_db $results_dir/$name.odb
   set_flow_rc
+}
+
+# Extract a routed stage's parasitics with the platform's rules
+# The kit has one set of rules, so every corner reads the same SPEF.
+proc extract_routed {spef corners} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report setup at the slow corner and hold at the fast one
+proc report_stage_timing {stage} {
+  global results_dir
+  set report_dir $results_dir/reports
+  file mkdir $report_dir
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
+    > $report_dir/${stage}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 > $report_dir/${stage}_hold.rpt
+  report_design_area
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
 }
 
 # Round a length up or down to a grid

@@ -42,6 +42,7 @@ class Design:
         self.blockages = []
         self.special_shapes = []
         self.nets = {}
+        self.wires = []
 
 
 def unescape(name):
@@ -124,7 +125,24 @@ def read_def(path):
         name, rest = match.groups()
         connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest.split("+")[0])]
         design.nets[unescape(name)] = connections
+
+        # Keep each routed segment and via as (layer, box)
+        for match in WIRE.finditer(rest):
+            layer, x1, y1, x2, y2, via = match.groups()
+            x1, y1 = int(x1) / scale, int(y1) / scale
+            if via:
+                numbers = re.search(r"(?i)via_?(\d)_?(\d)", via)
+                if numbers:
+                    design.wires.append(("M" + numbers.group(2), (x1, y1, x1, y1)))
+                continue
+            x2 = x1 if x2 == "*" else int(x2) / scale
+            y2 = y1 if y2 == "*" else int(y2) / scale
+            design.wires.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
     return design
+
+
+WIRE = re.compile(r"(?:ROUTED|NEW) (M\d+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) "
+                  r"(?:\( (\S+) (\S+)(?: -?\d+)? \)|(\S+))")
 
 
 def section_of(text, name):
@@ -311,6 +329,17 @@ def check_bands(report, design, count, tolerance=0.2):
     return [(o[0], o[1]) for o in obstructions] or expected
 
 
+def check_routed(report, design, top_layer, bands):
+    level = int(top_layer[1:])
+    above = [wire for wire in design.wires if int(wire[0][1:]) > level]
+    report.check("wire-top", design.wires and not above,
+                 "%d signal wires and vias, %d above %s" % (len(design.wires), len(above), top_layer))
+    if bands is not None:
+        inside = [box for layer, box in design.wires
+                  if layer == "M6" and any(box[1] < high and box[3] > low for low, high in bands)]
+        report.check("band-wires", not inside, "%d M6 signal wires or vias inside the bands" % len(inside))
+
+
 def check_layers(report, settings, expected_top):
     top = settings.get("max_routing_layer")
     report.check("top-layer", top == expected_top, "routing up to %s, expected %s" % (top, expected_top))
@@ -389,6 +418,8 @@ def partition_checks(report, args, design, start, sizes, settings):
     bands = check_bands(report, design, BAND_COUNT)
     check_pins(report, design, PARTITION_SIDES, bands)
     check_feedthrough_heights(report, design)
+    if args.routed:
+        check_routed(report, design, PARTITION_TOP_LAYER, bands)
     if args.scan:
         chains = [("scan_in[%d]" % k, "scan_out[%d]" % k) for k in range(PARTITION_CHAINS)]
         check_scan(report, design, chains, sizes)
@@ -447,6 +478,8 @@ def top_checks(report, args, design, sizes, settings):
     report.check("pin-band", depth > 0 and not in_band, "%d M5 or M7 supply shapes in the pin band" % len(in_band))
     mesh = {layer for layer, _ in design.special_shapes}
     report.check("mesh", {"M8", "M9"} <= mesh, "supply layers %s" % " ".join(sorted(mesh)))
+    if args.routed:
+        check_routed(report, design, TOP_TOP_LAYER, None)
     if args.scan:
         chains = [("scan_in[%d]" % k, "scan_out[%d]" % k) for k in range(32, 40)]
         check_scan(report, design, chains, sizes)
@@ -470,6 +503,7 @@ def main():
     parser.add_argument("--scan", action="store_true", help="also check stitched chains")
     parser.add_argument("--top", action="store_true", help="check the top level instead of the partition")
     parser.add_argument("--abstract", help="partition abstract LEF, for the top")
+    parser.add_argument("--routed", action="store_true", help="also check the signal wires' layers")
     args = parser.parse_args()
 
     for path in [args.def_file, args.settings, args.start_def or args.def_file]:

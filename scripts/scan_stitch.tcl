@@ -230,12 +230,52 @@ while {[llength $sinks] > $branch_fanout} {
   set fanout $branch_fanout
   incr level
 }
-# Keep repair from rebuilding the tree
-set tree_nets [list [$enable_net getName]]
-foreach net [$block getNets] {
-  if {[string match scan_en_net_* [$net getName]]} {
-    lappend tree_nets [$net getName]
-  }
-}
-set_dont_touch $tree_nets
+# Leave the tree to repair
+# Its upper nets span the block, and repair must buffer them to keep the slew
+# limit, which the shift mode times.
 puts "scan stitch: scan_en tree of $buffer_count buffers in $level levels"
+
+# Delay each chain's scan input
+# The scan input budget counts from the mean clock arrival, so the first flop
+# of a chain sees its clock later than the data by the clock path's derate.
+# The flow times only the functional mode, where scan_in is held, and hold
+# repair never sees this path, so a fixed delay line is put in front of it.
+set delay_count [expr {[info exists scan_delay_count] ? $scan_delay_count : 0}]
+if {$delay_count > 0} {
+  set delay_master [[ord::get_db] findMaster $scan_delay_cell]
+  if {$delay_master eq "NULL"} {
+    error "scan stitch: no cell $scan_delay_cell"
+  }
+  set delay_cells {}
+  foreach chain $scan_chains {
+    set in_bterm [$block findBTerm [lindex $chain 1]]
+    set port_net [$in_bterm getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [location_of [lindex $loads 0]] x y
+    set previous $port_net
+    for {set i 0} {$i < $delay_count} {incr i} {
+      set name "[regsub -all {\W} [$in_bterm getName] _]delay_$i"
+      set cell [odb::dbInst_create $block $delay_master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$cell findITerm A] connect $previous
+      [$cell findITerm Y] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend delay_cells $name
+      set previous $net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+  }
+
+  # Keep repair from removing the delay cells, which it sees as buffers
+  set_dont_touch [get_cells $delay_cells]
+  puts "scan stitch: [llength $scan_chains] scan inputs behind $delay_count $scan_delay_cell each"
+}

@@ -48,6 +48,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set tap_distance 25
+set route_adjustment 0.25
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # Scan chains of the top's own flops: six on clk, two on apb_pclk
 set scan_chains {}
@@ -56,5 +58,22 @@ for {set k 32} {$k < 40} {incr k} {
   lappend scan_chains [list $clock "scan_in\[$k\]" "scan_out\[$k\]"]
 }
 
+# Delay line in front of each scan input, for shift-mode hold at the first flop
+set scan_delay_cell HB4xp67_ASAP7_75t_R
+set scan_delay_count 2
+
 # Placement
+set port_buffer BUFx2_ASAP7_75t_R
+set slew_margin 10
+set cap_margin 10
 set place_density 0.6
+
+# Clock tree and hold
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_delay_cell BUFx4f_ASAP7_75t_R
+set clock_delay_step 20
+set clock_delay_limit 8
+set hold_margin 10
+set setup_margin 10

@@ -6,7 +6,17 @@ source [file dirname [info script]]/setup.tcl
 # Load one corner per session
 # With both corners loaded the fast view would take the slow clock-to-output.
 set corner $::env(FLOW_CORNER)
-load_stage 4_cts $corner
+set stage $::env(FLOW_VIEW_STAGE)
+load_stage $stage $corner
+
+# Extract a routed stage, estimate an earlier one
+# The wires come first, because the port budgets count from the mean clock
+# arrival that the constraints take when they are read.
+if {[string match {[56]_*} $stage]} {
+  extract_routed $results_dir/${stage}_$corner.spef $corner
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 
 # Read the constraints without the port drivers
@@ -17,10 +27,19 @@ proc ::set_driving_cell {args} {}
 read_flow_constraints
 rename ::set_driving_cell {}
 rename ::flow_set_driving_cell ::set_driving_cell
-estimate_parasitics -placement
+puts "abstract: $corner view from $stage"
 
 # Write the timing view of this corner
 write_timing_model -corner $corner -library_name wdb_chan_$corner $results_dir/wdb_chan_$corner.lib
+
+# Write the mean clock arrival at the registers
+# The view gives only the earliest and latest register, and the top balances
+# its tree against the mean.
+set mean [mean_clock_arrival clk]
+set output [open $results_dir/wdb_chan_$corner.clock w]
+puts $output [format %.2f $mean]
+close $output
+puts [format "abstract: mean clock arrival %.1f ps at %s" $mean $corner]
 
 # Write the abstract once, from the slow session
 if {$corner ne "slow"} {

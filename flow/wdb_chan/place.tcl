@@ -17,9 +17,17 @@ global_placement -timing_driven -virtual_cts -density $place_density
 # Stitch the chains on the first placement
 source [file dirname [info script]]/../../scripts/scan_stitch.tcl
 
-# Repair slew and load, then legalize
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and the logic. The
+# cell is named, because the smallest buffer of the libraries is a slow hold
+# cell.
+buffer_ports -buffer_cell $port_buffer
+
+# Repair slew and load with a margin
+# The margin covers what routing adds to the longest nets, the scan_en tree's
+# among them.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # Repair setup on the placed wires, then legalize again

@@ -41,6 +41,8 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set tap_distance 25
+set route_adjustment 0.25
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # Scan chains: clock port, scan input and output ports
 set scan_chains {}
@@ -48,13 +50,23 @@ for {set k 0} {$k < 8} {incr k} {
   lappend scan_chains [list clk "scan_in\[$k\]" "scan_out\[$k\]"]
 }
 
+# Delay line in front of each scan input, for shift-mode hold at the first flop
+set scan_delay_cell HB4xp67_ASAP7_75t_R
+set scan_delay_count 2
+
 # Placement
+set port_buffer BUFx2_ASAP7_75t_R
+set slew_margin 10
+set cap_margin 10
 set place_density 0.62
 
 # Clock tree and hold
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set sram_clock_pin_names {wclk rclk}
 set hold_margin 10
+set setup_margin 10
 
 # Die and band heights follow from the rows
 set core_height [expr {$core_rows * $row_height}]
