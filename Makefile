@@ -21,6 +21,7 @@ TOP_SDC_FILES := constraints/opuwo_wdb.func.sdc constraints/opuwo_wdb.async.sdc 
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include scripts/flat_timing.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
@@ -34,13 +35,22 @@ synth-chan: $(SYNTH_DIR)/wdb_chan/synth.v
 synth-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 synth-flat: $(SYNTH_DIR)/opuwo_wdb_flat/synth.v
 
-$(SYNTH_DIR)/wdb_chan/synth.v: $(RTL_FILES) $(CHAN_SDC_FILES) tools/synth.tcl
+# Each netlist is redone when the content of its inputs changes, not their dates
+$(SYNTH_DIR)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@python3 scripts/content_stamp.py $@ $(filter-out FORCE,$^)
+
+$(SYNTH_DIR)/wdb_chan/inputs.sha: $(RTL_FILES) $(CHAN_SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/opuwo_wdb/inputs.sha: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/opuwo_wdb_flat/inputs.sha: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+
+$(SYNTH_DIR)/wdb_chan/synth.v: $(SYNTH_DIR)/wdb_chan/inputs.sha
 	$(call synthesize,wdb_chan,constraints/wdb_chan.func.sdc,$(SYNTH_DIR)/wdb_chan,,rst_n,0)
 
-$(SYNTH_DIR)/opuwo_wdb/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/opuwo_wdb/synth.v: $(SYNTH_DIR)/opuwo_wdb/inputs.sha
 	$(call synthesize,opuwo_wdb,constraints/opuwo_wdb.func.sdc,$(SYNTH_DIR)/opuwo_wdb,wdb_chan,rst_n apb_presetn,0)
 
-$(SYNTH_DIR)/opuwo_wdb_flat/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/opuwo_wdb_flat/synth.v: $(SYNTH_DIR)/opuwo_wdb_flat/inputs.sha
 	$(call synthesize,opuwo_wdb,constraints/opuwo_wdb.func.sdc,$(SYNTH_DIR)/opuwo_wdb_flat,,rst_n apb_presetn,1)
 
 # Cell counts in all and by unit
@@ -59,16 +69,48 @@ equiv-chan: $(SYNTH_DIR)/wdb_chan/synth.v
 equiv-chan-place: $(CHAN_DIR)/3_place.odb
 	$(call prove_equal,wdb_chan,$(SYNTH_DIR)/wdb_chan,$(BUILD)/equiv/wdb_chan_place,clk,$(CHAN_DIR)/3_place.v,scan_out)
 
-# Testbench on the RTL, as sign-off runs it
+# Testbench and mutants on the RTL, as sign-off runs them
+JOBS ?= 8
+SIGNOFF_RUN = signoff run -j $(JOBS)
+
 bench:
-	signoff run signoff/opuwo_wdb.toml --only lock,design,bench --out $(BUILD)/bench/opuwo_wdb
+	$(SIGNOFF_RUN) signoff/wdb_chan.toml --only lock,design,bench --out $(BUILD)/bench/wdb_chan
+	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --only lock,design,bench --out $(BUILD)/bench/opuwo_wdb
+
+mutants:
+	$(SIGNOFF_RUN) signoff/wdb_chan.toml --only mutants --out $(BUILD)/mutants/wdb_chan
+	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --only mutants --out $(BUILD)/mutants/opuwo_wdb
 
 # Constraints of each level against its limits
 # The partition is judged once placed: its scan_out false path matches no path
 # in the synthesized netlist, and only the placed design's open scan inputs show
 # that the chains are still to come. The top is judged on its netlist.
 early-chan: $(CHAN_DIR)/3_place.odb
-	signoff run signoff/wdb_chan.toml --early $(CHAN_DIR)/3_place.def --out $(BUILD)/early/wdb_chan
+	$(SIGNOFF_RUN) signoff/wdb_chan.toml --early $(CHAN_DIR)/3_place.def --out $(BUILD)/early/wdb_chan
 
 early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
-	signoff run signoff/opuwo_wdb.toml --early $< --out $(BUILD)/early/opuwo_wdb
+	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --early $< --out $(BUILD)/early/opuwo_wdb
+
+# Reference model and unit testbenches
+PYTEST ?= /usr/bin/python3 -m pytest
+
+model-tests:
+	$(PYTEST) -q tests/test_model.py
+
+unit:
+	bash tests/unit/run.sh
+	bash tests/unit/run_chan.sh
+	bash tests/unit/run_top.sh
+
+# Everything that continuous integration runs
+.PHONY: ci model-tests unit mutants
+ci:
+	$(MAKE) model-tests
+	$(MAKE) unit
+	$(MAKE) bench
+	$(MAKE) ci-place
+	$(MAKE) equiv-chan-place
+	$(MAKE) early-chan
+	$(MAKE) early-top
+	$(MAKE) mutants
+	@echo "ci: every stage passed"

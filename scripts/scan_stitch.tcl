@@ -8,6 +8,35 @@ set strip_height [expr {[info exists scan_strip_height] ? $scan_strip_height : 5
 set no_end_pattern [expr {[info exists scan_no_end_pattern] ? $scan_no_end_pattern : "*stage1_q*"}]
 
 # Trace a clock pin back through buffers, inverters and clock gates to a port
+# Remove a net that nothing reads, with its tie or buffer driver and so on back
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set upstream ""
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    if {[string match BUF* $master]} {
+      set upstream [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  if {$upstream ne "" && $upstream ne "NULL"} {
+    remove_unloaded $upstream
+  }
+}
+
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -131,20 +160,13 @@ dict for {root insts} $domains {
     }
 
     # Take the output port off its tie and onto the last flop
+    # Synthesis may have put a port buffer between the tie and the port, so the
+    # whole unloaded chain back to the tie goes. A net left with the port's old
+    # name would otherwise stand beside the port as a second driver.
     set old_net [$out_bterm getNet]
     if {$old_net ne "NULL"} {
       $out_bterm disconnect
-      if {[llength [$old_net getBTerms]] == 0} {
-        foreach iterm [$old_net getITerms] {
-          set driver [$iterm getInst]
-          if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-          }
-        }
-        if {[llength [$old_net getITerms]] == 0} {
-          odb::dbNet_destroy $old_net
-        }
-      }
+      remove_unloaded $old_net
     }
     $out_bterm connect $previous
     incr stitched [llength $members]

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+# Flat timing summary
+
+import argparse
+import csv
+import os
+import sys
+
+CORNERS = {"slow": "SS", "fast": "FF"}
+
+
+def session_label(session):
+    corner, mode = session.split("_", 1)
+    return "%s %s" % (CORNERS.get(corner, corner), mode)
+
+
+def read_results(path):
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def read_placements(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    labels = {}
+    for row in rows:
+        die = float(row["die_width_um"])
+        center = float(row["x_um"]) + float(row["width_um"]) / 2
+        row["side"] = "west" if center < die / 2 else "east"
+        row["distance"] = abs(center - die / 2)
+    for side in ("west", "east"):
+        placed = sorted((row for row in rows if row["side"] == side), key=lambda row: row["distance"])
+        for rank, row in enumerate(placed):
+            reach = "near" if rank == 0 else "far"
+            labels[row["instance"]] = "%s %s %s" % (side, reach, row["orient"])
+    return labels
+
+
+def table(header, rows):
+    cells = [header] + [[str(cell) for cell in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def ps(value):
+    return "n/a" if value is None else "%+.1f" % value
+
+
+def number(text):
+    return None if text in ("", None) else float(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summarize the flat timing sessions and give the verdict.")
+    parser.add_argument("--dir", required=True, help="folder of the sessions")
+    parser.add_argument("--output", required=True, help="summary file to write")
+    parser.add_argument("sessions", nargs="+", help="sessions such as slow_func")
+    args = parser.parse_args()
+
+    # Read every session
+    # A session without results did not finish, which fails the check.
+    faults = []
+    rows = []
+    for session in args.sessions:
+        path = os.path.join(args.dir, session, "results.tsv")
+        if not os.path.isfile(path):
+            faults.append("%s has no results (%s)" % (session, path))
+            continue
+        rows += read_results(path)
+        print("flat report: read %s" % path)
+    placements = os.path.join(args.dir, "placements.tsv")
+    if not os.path.isfile(placements):
+        print("flat report: no %s, so the extraction of the top did not finish" % placements)
+        print("flat timing: FAIL")
+        return 1
+    labels = read_placements(placements)
+    instances = sorted(labels)
+    if len(instances) != 4:
+        faults.append("expected four placements, found %d" % len(instances))
+    sessions = [session for session in args.sessions if any(row["session"] == session for row in rows)]
+
+    def pick(kind, session, instance, name, check):
+        for row in rows:
+            if (row["kind"], row["session"], row["instance"], row["name"], row["check"]) == \
+                    (kind, session, instance, name, check):
+                return row
+        return None
+
+    def value(kind, session, instance, name, check):
+        row = pick(kind, session, instance, name, check)
+        return None if row is None else number(row["value"])
+
+    out = []
+
+    # Design slack
+    body = []
+    for session in sessions:
+        body.append([session_label(session)] + [ps(value(kind, session, level, "all", check))
+                    for level in ("flat", "alone")
+                    for kind, check in (("design", "setup"), ("design_tns", "setup"),
+                                        ("design", "hold"), ("design_tns", "hold"))])
+    out.append(table(["Session", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS",
+                      "Alone setup", "Alone TNS", "Alone hold", "Alone TNS"], body))
+
+    # Boundary and inside slack by placement
+    body = []
+    for instance in instances:
+        for session in sessions:
+            cells = [ps(value("boundary", session, instance, side, check))
+                     for side in ("into", "out_of") for check in ("setup", "hold")]
+            cells += [ps(value("internal", session, instance, "all", check)) for check in ("setup", "hold")]
+            cells += [ps(value("internal", session, "alone", "all", check)) for check in ("setup", "hold")]
+            body.append(["%s (%s)" % (instance, labels[instance]), session_label(session)] + cells)
+    out.append(table(["Placement", "Session", "In setup", "In hold", "Out setup", "Out hold",
+                      "Inside setup", "Inside hold", "Alone setup", "Alone hold"], body))
+
+    # Worst boundary paths
+    body = []
+    for session in sessions:
+        for check in ("setup", "hold"):
+            found = [row for row in rows if row["kind"] == "boundary" and row["session"] == session
+                     and row["check"] == check and row["value"] != ""]
+            if found:
+                worst = min(found, key=lambda row: float(row["value"]))
+                body.append([session_label(session), check, worst["instance"], ps(float(worst["value"])),
+                             worst["detail"]])
+    out.append(table(["Session", "Check", "Placement", "Slack", "Path"], body))
+
+    # Mean clock arrival
+    body = []
+    for session in sessions:
+        means = [value("clock", session, owner, "mean_arrival", "all") for owner in ["top"] + instances]
+        known = [mean for mean in means if mean is not None]
+        spread = max(known) - min(known) if known else None
+        body.append([session_label(session)] + ["n/a" if mean is None else "%.1f" % mean for mean in means]
+                    + ["n/a" if spread is None else "%.1f" % spread])
+    out.append(table(["Session", "Top"] + instances + ["Spread"], body))
+
+    # Port budgets
+    # Each port's worst margin over sessions and placements, with the count of
+    # placements in which it is over budget.
+    budgets = {}
+    for row in rows:
+        if row["kind"] != "budget":
+            continue
+        key = (row["name"], row["check"])
+        margin = float(row["value"])
+        entry = budgets.setdefault(key, {"worst": None, "over": set()})
+        if margin < 0:
+            entry["over"].add((row["session"], row["instance"]))
+        if entry["worst"] is None or margin < float(entry["worst"]["value"]):
+            entry["worst"] = row
+    over = sorted((key for key in budgets if budgets[key]["over"]),
+                  key=lambda key: float(budgets[key]["worst"]["value"]))
+    body = []
+    for key in over:
+        worst = budgets[key]["worst"]
+        pin, direction, _, flat, _, alone = worst["detail"].split()
+        body.append([key[0], direction, key[1], ps(float(worst["value"])), worst["instance"],
+                     session_label(worst["session"]), pin, flat, alone, len(budgets[key]["over"])])
+    kept = [float(budgets[key]["worst"]["value"]) for key in budgets if not budgets[key]["over"]]
+    budget_text = table(["Port", "Dir", "Check", "Margin", "Placement", "Session", "Worst bit",
+                         "Flat", "Alone", "Over in"], body) if body else "Every port is within its budget."
+    if kept:
+        budget_text += "\n\n%d other port checks keep at least %.1f ps." % (len(kept), min(kept))
+    out.append(budget_text)
+
+    # Judge the slacks and the budgets
+    negative = []
+    for row in rows:
+        if row["kind"] in ("design", "boundary", "internal"):
+            if row["value"] == "":
+                faults.append("%s %s %s %s has no path" % (row["session"], row["instance"], row["name"],
+                                                           row["check"]))
+            elif float(row["value"]) < 0:
+                negative.append("%s %s %s %s %s" % (row["kind"], row["session"], row["instance"], row["name"],
+                                                    row["check"]))
+    slack_verdict = "PASS" if not negative and not faults else "FAIL"
+    budget_verdict = "PASS" if not over and not faults else "FAIL"
+    verdict = "PASS" if slack_verdict == budget_verdict == "PASS" else "FAIL"
+    lines = ["slack: %s, %d negative" % (slack_verdict, len(negative)),
+             "budgets: %s, %d port checks over budget in some placement" % (budget_verdict, len(over))]
+    lines += ["fault: %s" % fault for fault in faults]
+    lines += ["negative: %s" % item for item in negative]
+    lines.append("flat timing: %s" % verdict)
+    out.append("\n".join(lines))
+
+    text = "\n\n".join(out) + "\n"
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
