@@ -21,12 +21,18 @@ source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Core reset and configuration
-# Far partitions get these over the near one: a spine register, three buffers
+# Core reset
+# Far partitions get it over the near one: a spine register, three buffers
 # and 249 um of wire take 308 ps, and 353 with derate and skew.
-set reset_and_config [get_ports {rst_n cfg_*}]
-set_input_delay {*}$outside -min 0 $reset_and_config
-set_input_delay {*}$outside -max 400 $reset_and_config
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+
+# Configuration
+# The wires to the far partitions took up to 369 ps in the routed top, partly
+# on delay cells of the hold repair. Each input goes straight to a register of
+# the partition, so the budget leaves the top 550 ps.
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -max 550 [get_ports cfg_*]
 
 # Lines from the crossbar or the near partition
 # Near partitions get them from the spine in 215 ps, far ones from the near
@@ -44,27 +50,36 @@ set_output_delay {*}$outside -max 500 [get_ports ft_out_*]
 
 # Credits and events to the spine
 # Far partitions send them over the near one to the spine: two buffers and
-# 244 um of wire take 189 ps, the event register and setup 63 and the credit
-# sum 148, so 295 and 384 ps with derate and skew.
+# 244 um of wire take 189 ps, the event register and setup 63. The routed top
+# took up to 418 ps for the events and 672 ps for the credits, whose sum is a
+# chain of full adders. Both leave registers of the partition, which need
+# under 170 ps, so the top gets 450 and 750 ps.
 set_output_delay {*}$outside -min 0 [get_ports evt_*]
-set_output_delay {*}$outside -max 400 [get_ports evt_*]
+set_output_delay {*}$outside -max 450 [get_ports evt_*]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
-set_output_delay {*}$outside -max 450 [get_ports in_credit]
+set_output_delay {*}$outside -max 750 [get_ports in_credit]
 
 # Command-scheduler link
 # The top's 500 ps, a port buffer with 20 um of the north strip (48 in, 56 out),
-# derate and skew, so 580 in and 589 out.
-set link_inputs [get_ports {cs_offer_ready cs_launch_*}]
-set_input_delay {*}$outside -min 0 $link_inputs
-set_input_delay {*}$outside -max 600 $link_inputs
+# derate and skew, so 580 in and 589 out. The routed top's hold repair added up
+# to three delay cells on these wires (647 ps in, 642 out), which the launch
+# and offer registers absorb. cs_offer_ready feeds logic and keeps 600 ps. Its
+# minimum of -20 ps covers the partition's clock arriving up to 12.5 ps after
+# the top's at FF.
+set_input_delay {*}$outside -min -20 [get_ports cs_offer_ready]
+set_input_delay {*}$outside -max 600 [get_ports cs_offer_ready]
+set_input_delay {*}$outside -min 0 [get_ports cs_launch_*]
+set_input_delay {*}$outside -max 700 [get_ports cs_launch_*]
 set link_outputs [get_ports {cs_offer_valid cs_offer}]
 set_output_delay {*}$outside -min 0 $link_outputs
-set_output_delay {*}$outside -max 620 $link_outputs
+set_output_delay {*}$outside -max 680 $link_outputs
 
 # PHY write bus and alert
-# The top's 400 ps and the same port buffers, so 480 in and 489 out.
+# The top's 400 ps and the same port buffers, so 480 in and 489 out. The alert
+# goes straight to the alert register and leaves room for the routed top's
+# hold cells (537 ps), so it gets 600.
 set_input_delay {*}$outside -min 0 [get_ports phy_alert]
-set_input_delay {*}$outside -max 500 [get_ports phy_alert]
+set_input_delay {*}$outside -max 600 [get_ports phy_alert]
 set_output_delay {*}$outside -min 0 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -max 520 [get_ports phy_wrdata*]
 

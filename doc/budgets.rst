@@ -95,15 +95,20 @@ Functional mode budgets
    Ports                                  Dir    Top's worst path                               With derate  Budget  Left in
                                                                                                 and skew             partition
    =====================================  =====  =============================================  ===========  ======  ========
-   ``rst_n``, ``cfg_*``                   in     spine register, 3 buffers, 249 um: 308         353          400     570
+   ``rst_n``                              in     spine register, 3 buffers, 249 um: 308         353          400     570
+   ``cfg_*``                              in     as ``rst_n``; routed: 369                      369          550     420
    ``in_*``, ``ft_in_*`` (near)           in     crossbar register, buffer, 140 um: 176         215          600     370
    ``in_*`` (far)                         in     near ``ft_out_*`` at 470, 15 um: 472           502          600     370
    ``ft_out_*``                           out    15 um to the far ``in_*``                      502          500     470
-   ``evt_*``                              out    2 buffers, 244 um: 189, event register: 63     295          400     570
-   ``in_credit``                          out    2 buffers, 244 um: 189, credit sum: 148        384          450     520
-   ``cs_offer_ready``, ``cs_launch_*``    in     top's 500, port buffer and 20 um: 48           580          600     370
-   ``cs_offer_valid``, ``cs_offer``       out    top's 500, port buffer and 20 um: 56           589          620     350
-   ``phy_alert``                          in     top's 400, port buffer: 48                     480          500     470
+   ``evt_*``                              out    2 buffers, 244 um: 189, event register: 63;    418          450     520
+                                                 routed: 418
+   ``in_credit``                          out    2 buffers, 244 um: 189, credit sum: 148;       672          750     220
+                                                 routed: 672
+   ``cs_offer_ready``                     in     top's 500, port buffer and 20 um: 48           580          600     370
+   ``cs_launch_*``                        in     as ``cs_offer_ready``; routed: 647             647          700     270
+   ``cs_offer_valid``, ``cs_offer``       out    top's 500, port buffer and 20 um: 56;          642          680     290
+                                                 routed: 642
+   ``phy_alert``                          in     top's 400, port buffer: 48; routed: 537        537          600     370
    ``phy_wrdata*``                        out    top's 400, port buffer: 56                     489          520     450
    =====================================  =====  =============================================  ===========  ======  ========
 
@@ -114,17 +119,29 @@ mean clock edge. The channel wire adds about 1 ps, and the far partition's
 clock may come up to 30 ps earlier, so the data is at the far pin by 502 ps,
 within its 600.
 
+The first budgets were derived before any layout. Flat timing of the first
+routed top (the flat timing run record) found twelve ports over them, most by
+hold cells that the top's repair put on the link and PHY wires and by the
+credit sum, a chain of full adders. Where the partition's side of such a port
+is only a register and a buffer, the budget now gives the top what the routed
+top needed, with some margin: ``cfg_*``, ``evt_*``, ``in_credit``,
+``cs_launch_*``, ``cs_offer*`` and ``phy_alert``. ``rst_n`` and
+``cs_offer_ready`` feed logic inside the partition and keep their budgets.
+
 The tightest budgets are those of the command-scheduler link (20 ps of margin
-in, 31 out), because the link's outside budget takes half the period. Should the top
+in on ``cs_offer_ready``), because the link's outside budget takes half the
+period. Should the top
 use a port order that does not follow the mirrored pin order, the lateral wire
 would cost about 40 ps and break them.
 
 Hold
 ====
 
-Every minimum is 0, so the top must deliver no input before the partition's
-mean clock edge and the partition must change no output before it. The one
-exception is ``ft_out_*``, whose minimum output delay is -30 ps: no bit may
+Every minimum is 0 but two, so the top must deliver no input before the
+partition's mean clock edge and the partition must change no output before
+it. ``cs_offer_ready`` has a minimum input delay of -20 ps, because flat
+timing at FF found the partition's registers 12.5 ps later than the top's and
+the port's path only 15 ps long. The other exception is ``ft_out_*``, whose minimum output delay is -30 ps: no bit may
 change until 30 ps after the near partition's mean clock edge. A far partition
 whose clock comes up to 30 ps later than the near one's then still holds its
 ``in_*`` registers. The flop's own clock-to-output delay at FF (42 ps) covers

@@ -34,9 +34,14 @@ macro_mw.fakeregfile_64x64 = 2.5
 
 # Partition port budgets, derived in the partition port budgets document
 [[timing.port]]
-name = ["rst_n", "cfg_*"]
+name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["in_valid", "in_addr", "in_data", "in_be", "ft_in_*"]
@@ -51,27 +56,32 @@ output_ns = [-0.03, 0.50]
 [[timing.port]]
 name = ["evt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["in_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
-name = ["cs_offer_ready", "cs_launch_*"]
+name = ["cs_offer_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [-0.02, 0.60]
+
+[[timing.port]]
+name = ["cs_launch_*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = ["cs_offer_valid", "cs_offer"]
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = ["phy_alert"]
 modes = ["func"]
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = ["phy_wrdata*"]
