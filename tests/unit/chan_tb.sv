@@ -142,6 +142,18 @@ module chan_tb;
   int merge_line_now = -1;
   int write_line_now = -1;
 
+  // Candidates by cycle and the round-robin pointer, for the order check
+  localparam int HISTORY = 256;
+  logic [LINES-1:0] h_open [HISTORY];
+  logic [LINES-1:0] h_pending [HISTORY];
+  logic [LINES-1:0] h_drain [HISTORY];
+  logic [LINES-1:0] h_replay [HISTORY];
+  int h_cycle [HISTORY];
+  int rr_pointer = 0;
+  int loaded_line [$];
+  int loaded_cycle [$];
+  int previous_loads [2];
+
   // Expected outputs by cycle
   int exp_credit [int];
   bit exp_write [int];
@@ -276,6 +288,100 @@ module chan_tb;
     s_write_line = -1;
     merge_line_now = -1;
     write_line_now = -1;
+    for (int h = 0; h < HISTORY; h++) h_cycle[h] = -1;
+    rr_pointer = 0;
+    loaded_line.delete();
+    loaded_cycle.delete();
+    previous_loads = '{-1, -1};
+  endtask
+
+  // First line by bank-group round robin from a group, oldest by allocation within it; -1 for none
+  function automatic int choose(input logic [LINES-1:0] set, input int from_group);
+    int group;
+    int best;
+    for (int step = 0; step < 4; step++) begin
+      group = (from_group + step) % 4;
+      best = -1;
+      for (int k = 0; k < LINES; k++) begin
+        if (set[k] && int'(m_addr[k][1:0]) == group && (best < 0 || m_alloc_cycle[k] < m_alloc_cycle[best])) best = k;
+      end
+      if (best >= 0) return best;
+    end
+    return -1;
+  endfunction
+
+  // Check that a new offer is the round-robin choice of a recent cycle
+  // The selection takes up to three cycles and can wait behind a presented offer, so any cycle since
+  // two loads back counts, without the lines offered after it. Pending writes and the drain condition
+  // are taken from that cycle, from the cycle before the offer or not at all, because the offer stage
+  // tests them again.
+  task automatic check_order(input int line, input bit replay);
+    int lower;
+    int slot;
+    int strict_choice;
+    int late_choice;
+    int drained_choice;
+    int broad_choice;
+    bit chosen;
+    bit drain_all;
+    logic [LINES-1:0] drain_now;
+    logic [LINES-1:0] in_flight;
+    string detail;
+    drain_all = (s_threshold == 0) || (s_timeout == 0) || (s_open_count >= s_threshold);
+    for (int k = 0; k < LINES; k++) drain_now[k] = drain_all || (model_age(k, cycle - 1) >= s_timeout);
+    lower = (previous_loads[1] < 0) ? 0 : previous_loads[1] - 5;
+    if (lower < cycle - HISTORY + 1) lower = cycle - HISTORY + 1;
+    chosen = 1'b0;
+    detail = "";
+    for (int h = lower; h < cycle; h++) begin
+      slot = h % HISTORY;
+      if (h < 0 || h_cycle[slot] != h) continue;
+      in_flight = '0;
+      foreach (loaded_cycle[i]) if (loaded_cycle[i] > h) in_flight[loaded_line[i]] = 1'b1;
+      if (replay) begin
+        strict_choice = choose(h_replay[slot] & ~in_flight, rr_pointer);
+        late_choice = strict_choice;
+        drained_choice = strict_choice;
+        broad_choice = strict_choice;
+      end else begin
+        strict_choice = choose(h_open[slot] & ~h_pending[slot] & h_drain[slot] & ~in_flight, rr_pointer);
+        late_choice = choose(h_open[slot] & ~h_pending[slot] & drain_now & ~in_flight, rr_pointer);
+        drained_choice = choose(h_open[slot] & h_drain[slot] & ~in_flight, rr_pointer);
+        broad_choice = choose(h_open[slot] & ~in_flight, rr_pointer);
+      end
+      if (strict_choice == line || late_choice == line || drained_choice == line || broad_choice == line) chosen = 1'b1;
+      if (h >= cycle - 6) detail = {detail, $sformatf(" %0d:%0d/%0d", h, strict_choice, broad_choice)};
+    end
+    if (!chosen) begin
+      fail($sformatf("%s offer of line %0d (bank group %0d) is not the choice from bank group %0d of any recent cycle;%s",
+                     replay ? "replay" : "first-time", line, m_addr[line][1:0], rr_pointer, detail));
+    end
+
+    // Move the pointer past the bank group offered
+    rr_pointer = (int'(m_addr[line][1:0]) + 1) % 4;
+    previous_loads[1] = previous_loads[0];
+    previous_loads[0] = cycle;
+    loaded_line.push_back(line);
+    loaded_cycle.push_back(cycle);
+    if (loaded_line.size() > 8) begin
+      void'(loaded_line.pop_front());
+      void'(loaded_cycle.pop_front());
+    end
+  endtask
+
+  // Keep the candidates of this cycle
+  task automatic record_candidates();
+    int slot;
+    bit drain_all;
+    slot = cycle % HISTORY;
+    drain_all = (s_threshold == 0) || (s_timeout == 0) || (s_open_count >= s_threshold);
+    for (int k = 0; k < LINES; k++) begin
+      h_open[slot][k] = (s_state[k] == M_OPEN) && !s_held[k] && s_enable;
+      h_pending[slot][k] = (s_merge_line == k) || (s_write_line == k);
+      h_drain[slot][k] = drain_all || (model_age(k, cycle) >= s_timeout);
+      h_replay[slot][k] = (s_state[k] == M_REPLAY);
+    end
+    h_cycle[slot] = cycle;
   endtask
 
   // Check a new offer against the cycle in which it was chosen
@@ -313,6 +419,7 @@ module chan_tb;
         end
       end
     end
+    check_order(line, replay);
     m_state[line] = M_OFFERED;
     offers_seen.push_back(line);
     offers_replay.push_back(replay);
@@ -468,6 +575,7 @@ module chan_tb;
     end
     s_merge_line = merge_line;
     s_write_line = write_line_now;
+    record_candidates();
     write_line_now = (merge_line >= 0) ? merge_line : pick_line;
 
     // Accept the offer
