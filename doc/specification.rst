@@ -216,9 +216,9 @@ The selection takes three stages.
    =====  =========================================================================
    Stage  Work
    =====  =========================================================================
-   1      Bank group by round robin and, within it, the candidates with the lowest
-          top rank digit
-   2      The oldest of those by the remaining rank digits
+   1      Drain condition of every line, bank group by round robin and, within
+          it, the candidates with the lowest top rank digit
+   2      The oldest of those by every rank digit, against the present ranks
    3      Check against the present line states, the drain condition and pending
           writes, then load the offer register
    =====  =========================================================================
@@ -227,10 +227,17 @@ Stage 1 takes the replay class (whether any line is REPLAY) from the cycle
 before, which keeps a reduction over every line off its path. A choice of the
 wrong class is dropped in stage 3, which uses the present class, so a line that
 is REPLAY in cycle *n* - 1 still makes the offer that is new in cycle *n*, if
-any, a replay offer. The timeout is tested in stage 3 on the chosen line only.
-This is equivalent to testing every candidate, because age follows allocation
-order, so the oldest candidate of a bank group is the first to reach the
-timeout.
+any, a replay offer.
+
+The round-robin pointer moves only when the offer register is loaded, to the
+bank group of that offer. Stage 2 compares every rank digit with the present
+ranks, because a line freed after stage 1 moves the younger ranks down and can
+carry the oldest candidate across a digit boundary. When stage 3 drops its
+choice (a merge to the line is in the lookup stage or the write register, the
+replay class changed, or the line is no longer a candidate), stages 1 and 2
+are loaded in the same cycle with a second pick that stage 1 keeps, taken from
+the bank group after the last one offered and the present replay class. The
+next choice is then checked two cycles after the drop.
 
 Offers can be presented in consecutive cycles while ``csC_offer_ready`` stays
 high. When every candidate lies in one bank group, the worst case is one offer
