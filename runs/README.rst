@@ -1,0 +1,35 @@
+====
+Runs
+====
+
+Each row is one run of a level to the stage it reached. Setup is at SS with
+5% derate and 30 ps of uncertainty, hold at FF with 8 ps. Figures before the
+route rest on placement or global-route wire estimates, and every figure that
+passes through an SRAM rests on its typical-only view, so it is an estimate.
+The records named in the last column hold the paths, the diagnosis and the fix.
+
+.. table:: Runs of both levels
+
+   ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
+   #    Level         Stage         Setup WNS   Setup TNS  Hold WNS  Overflow  DRC    Cells     Record
+   ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
+   1    wdb_chan      synthesis     +19 ps      n/a        n/a       n/a       n/a    32,062    ``synthesis.rst`` (64 lines)
+   2    wdb_chan      synthesis     +6 ps       n/a        n/a       n/a       n/a    25,382    ``synthesis.rst`` (48 lines)
+   3    opuwo_wdb     synthesis     +8 ps       n/a        n/a       n/a       n/a    22,040    ``synthesis.rst``
+   4    wdb_chan      placement     -278 ps     -53.0 ns   -5.6 ps   n/a       n/a    35,664    ``synthesis.rst`` (64 lines)
+   5    wdb_chan      placement     +49.4 ps    0          ideal     n/a       n/a    27,731    ``top_placement.rst``
+   6    opuwo_wdb     placement     +151.7 ps   0          -6.0 ps   n/a       n/a    29,447    ``top_placement.rst``
+   7    wdb_chan      routed        +5.6 ps     0          +11.4 ps  0         0      34,316    ``first_route.rst``
+   8    opuwo_wdb     routed        +9.3 ps     0          +14.7 ps  0         0      n/a       ``first_route.rst``
+   9    wdb_chan      routed        +10.8 ps    0          +12.2 ps  0         0      33,506    ``route_margins.rst``
+   10   opuwo_wdb     routed        +49.6 ps    0          +11.7 ps  0         0      45,577    ``top_clock_balance.rst``
+   11   wdb_chan      sign-off      +10.2 ps    0          +12.0 ps  n/a       pass   33,506    ``signoff_wdb_chan.rst``
+   ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
+
+Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
+port buffers counted. Row 4 is the first placement at 64 lines, whose miss came
+from unregistered configuration inputs; the partition registers them since.
+The top's cells count its own logic, without the partitions. DRC is the
+router's own count, except in row 11, where it is the kit's deck run by the
+sign-off command. Rows 9 to 11 are on the RTL of commit 9a245c7, before the
+last change of the drain scheduler.
