@@ -6,24 +6,24 @@ Each row is one run of a level to the stage it reached. Setup is at SS with
 5% derate and 30 ps of uncertainty, hold at FF with 8 ps. Figures before the
 route rest on placement or global-route wire estimates, and every figure that
 passes through an SRAM rests on its typical-only view, so it is an estimate.
-The records named in the last column hold the paths, the diagnosis and the fix.
+The records named in the last column, by their titles, hold the paths, the diagnosis and the fix.
 
 .. table:: Runs of both levels
 
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
    #    Level         Stage         Setup WNS   Setup TNS  Hold WNS  Overflow  DRC    Cells     Record
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
-   1    wdb_chan      synthesis     +19 ps      n/a        n/a       n/a       n/a    32,062    ``synthesis.rst`` (64 lines)
-   2    wdb_chan      synthesis     +6 ps       n/a        n/a       n/a       n/a    25,382    ``synthesis.rst`` (48 lines)
-   3    opuwo_wdb     synthesis     +8 ps       n/a        n/a       n/a       n/a    22,040    ``synthesis.rst``
-   4    wdb_chan      placement     -278 ps     -53.0 ns   -5.6 ps   n/a       n/a    35,664    ``synthesis.rst`` (64 lines)
-   5    wdb_chan      placement     +49.4 ps    0          ideal     n/a       n/a    27,731    ``top_placement.rst``
-   6    opuwo_wdb     placement     +151.7 ps   0          -6.0 ps   n/a       n/a    29,447    ``top_placement.rst``
-   7    wdb_chan      routed        +5.6 ps     0          +11.4 ps  0         0      34,316    ``first_route.rst``
-   8    opuwo_wdb     routed        +9.3 ps     0          +14.7 ps  0         0      n/a       ``first_route.rst``
-   9    wdb_chan      routed        +10.8 ps    0          +12.2 ps  0         0      33,506    ``route_margins.rst``
-   10   opuwo_wdb     routed        +49.6 ps    0          +11.7 ps  0         0      45,577    ``top_clock_balance.rst``
-   11   wdb_chan      sign-off      +10.2 ps    0          +12.0 ps  n/a       pass   33,506    ``signoff_wdb_chan.rst``
+   1    wdb_chan      synthesis     +19 ps      n/a        n/a       n/a       n/a    32,062    Synthesis runs, 64 lines   
+   2    wdb_chan      synthesis     +6 ps       n/a        n/a       n/a       n/a    25,382    Synthesis runs, 48 lines   
+   3    opuwo_wdb     synthesis     +8 ps       n/a        n/a       n/a       n/a    22,040    Synthesis runs   
+   4    wdb_chan      placement     -278 ps     -53.0 ns   -5.6 ps   n/a       n/a    35,664    Synthesis runs, 64 lines   
+   5    wdb_chan      placement     +49.4 ps    0          ideal     n/a       n/a    27,731    Top placement        
+   6    opuwo_wdb     placement     +151.7 ps   0          -6.0 ps   n/a       n/a    29,447    Top placement        
+   7    wdb_chan      routed        +5.6 ps     0          +11.4 ps  0         0      34,316    First route        
+   8    opuwo_wdb     routed        +9.3 ps     0          +14.7 ps  0         0      n/a       First route        
+   9    wdb_chan      routed        +10.8 ps    0          +12.2 ps  0         0      33,506    Routing margins      
+   10   opuwo_wdb     routed        +49.6 ps    0          +11.7 ps  0         0      45,577    Top clock tree           
+   11   wdb_chan      sign-off      +10.2 ps    0          +12.0 ps  n/a       pass   33,506    First whole sign-off    
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
