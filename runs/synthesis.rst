@@ -140,13 +140,13 @@ planned partition is 24,000 placed cells with its hold buffers.
 
 .. table:: Partition cells against LINES (``make synth-chan``)
 
-   =====  ======  ============================================  ==============
-   LINES  Cells   RTL                                           Estimate slack
-   =====  ======  ============================================  ==============
-   64     32,062  first partition RTL                           +19 ps
-   48     25,382  same RTL, LINES = 48                          +6 ps
-   48     27,161  drain order fixed (round robin, rank compare)  -34 ps
-   =====  ======  ============================================  ==============
+   =====  ======  ==============================================  ==============
+   LINES  Cells   RTL                                             Estimate slack
+   =====  ======  ==============================================  ==============
+   64     32,062  first partition RTL                             +19 ps
+   48     25,382  same RTL, LINES = 48                            +6 ps
+   48     27,161  drain order fixed (round robin, rank compare)   -34 ps
+   =====  ======  ==============================================  ==============
 
 48 comes nearest the plan, so ``LINES`` is 48. The partition is still over the
 plan: 27,161 cells after synthesis and 36,813 placed on the routed layout of
