@@ -25,7 +25,7 @@ The records named in the last column, by their titles, hold the paths, the diagn
    10   opuwo_wdb     routed        +49.6 ps    0          +11.7 ps  0         0      45,577    Top clock tree           
    11   wdb_chan      sign-off      +10.2 ps    0          +12.0 ps  n/a       pass   33,506    First whole sign-off    
    12   wdb_chan      placement     +26.3 ps    0          -4.1 ps   n/a       n/a    n/a       Whole sign-off, last    
-   13   wdb_chan      routed        +11.2 ps    0          +11.5 ps  0         pass   36,813    Whole sign-off, last    
+   13   wdb_chan      sign-off      +19.9 ps    0          +11.4 ps  0         pass   36,813    Whole sign-off, last    
    14   opuwo_wdb     placement     +151.7 ps   0          ideal     n/a       n/a    n/a       Top checks, last        
    15   opuwo_wdb     routed        +75.3 ps    0          +10.2 ps  0         0      41,521    Top checks, last        
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
@@ -37,4 +37,4 @@ The top's cells count its own logic, without the partitions. DRC is the
 router's own count, except in row 11, where it is the kit's deck run by the
 sign-off command. Rows 9 to 11 are on the RTL of commit 9a245c7, before the
 last change of the drain scheduler; rows 12 to 15 on commit 6ac25ef. Row 15's
-slack is sign-off's own, rows 12 and 13 the layout flow's.
+and row 13's slack are sign-off's own, row 12 the layout flow's.

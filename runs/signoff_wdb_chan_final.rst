@@ -38,6 +38,16 @@ run through the whole sign-off again (``signoff run signoff/wdb_chan.toml
    OPEN  mutants      0 of 1 items passed
    PASS  drc          3 of 3 items passed
    PASS  rtl          7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 63.113 ps (at most 60), u_line_store.burst_q$_DFFE_PP_/CLK; 1 of 6675 pins over
+           fail slew/shift/TT: 63.113 ps (at most 60), the same pin
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   OPEN  record       0 of 1 items passed
+   figures: setup_slack_ns=0.019873 hold_slack_ns=0.011431 power_mw=87.299
+   SIGNOFF OPEN wdb_chan (not signed off): 21 passed; open: bench, coverage, mutants, gatesim,
+            ir, clocks, record
 
 What changed against the first whole run
 ========================================
@@ -64,6 +74,7 @@ is unknown or low, and a random start can put it high. Such state assertions
 must also wait for a reset seen since power-up. This is open, with the failing
 testbench run, in ``signoff/pending``.
 
-Not finished when this record was written: ``clocks``, ``exceptions``,
-``constrained`` and ``sdc`` of this run (the first run passed the last three
-and failed ``clocks`` by 4.8 ps of port skew and 1.5 ps of clock slew).
+Every failure of this run is on the pending list, so the verdict is OPEN
+(45 minutes). Port skew, which missed by 4.8 ps on the first layout, passes;
+one clock pin (``u_line_store.burst_q``) misses the 60 ps slew at TT by 3.1 ps.
+Setup at SS is +19.9 ps and hold at FF +11.4 ps by sign-off's own timing.
