@@ -37,4 +37,4 @@ The top's cells count its own logic, without the partitions. DRC is the
 router's own count, except in row 11, where it is the kit's deck run by the
 sign-off command. Rows 9 to 11 are on the RTL of commit 9a245c7, before the
 last change of the drain scheduler; rows 12 to 15 on commit 6ac25ef. Row 15's
-and row 13's slack are sign-off's own, row 12 the layout flow's.
+and row 13's slack are sign-off's own, rows 12 and 14 the layout flow's.
