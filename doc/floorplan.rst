@@ -155,13 +155,24 @@ mirrored copy the order along the north and south edges is reversed.
 Power
 -----
 
-M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) run over
-the whole core, SRAMs included, and reach the SRAMs' M4 supply pins through a
-macro grid. M6 straps (0.288 um, 5.4 um pitch) are laid only between the bands,
-from 1 um off each band edge, and are the partition's supply pins. The grid
-builder warns that 54 M4 to M5 vias could not be made where an M5 strap only
-partly covers an SRAM's M4 pin at the macro's edge. Both nets pass the
-connectivity check.
+M1 and M2 rails follow the rows. M5 straps (0.216 um, 5.4 um pitch) run over
+the logic, with one more pair 1.2 um inside the east edge of the core, where
+the pitch ends 5 um short and the beat's input buffers crowd. M6 straps (0.288
+um, 5.4 um pitch) are laid only between the bands, from 1 um off each band
+edge, with one more pair right below each band where the pitch leaves a gap of
+2 um or more. They are the partition's supply pins.
+
+Each SRAM draws 8 mW in the workload (5.5 mW from its view and the 2.5 mW
+estimate), about a tenth of the partition's power, and spans a band. Its M4
+supply pins therefore get a macro grid of their own: four pairs of M5 straps,
+0.792 um wide at a 1.784 um pitch, which keep 0.6 um off both macro edges so
+that the signal pins stay free on either side of a mirrored copy, joined to
+the M4 pins below and the M6 straps above. With the earlier grid (0.12 um M5
+straps only, two of each net over an SRAM) the drop was 3.46%. The grid
+builder warns that the M2 rails in the SRAMs' halo have no via up along the
+SRAM, because the macro grid keeps the core's M5 straps out of the halo. The
+cells there are fed from the ends of those rails, and the drop analysis
+includes them.
 
 Top level
 =========

@@ -36,8 +36,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 set_propagated_clock [all_clocks]
 
 # Find the leaf nets of the register tree
-# A leaf net is driven by a tree buffer, drives registers and reaches the clock
-# port through buffers and inverters alone, so no clock gate stands in its way.
+# A leaf net is driven by a tree buffer, drives registers and no other tree
+# buffer, and reaches the clock port through buffers and inverters alone, so no
+# clock gate stands in its way.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -50,8 +51,14 @@ proc net_driver {net} {
 proc ungated_leaf {net} {
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isSequential]} {
       incr registers
+    } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      # A net that also feeds tree buffers would delay their whole branch
+      return 0
     }
   }
   if {[net_driver $net] eq "" || $registers == 0} {
@@ -109,6 +116,14 @@ foreach iterm $sram_clock_pins {
   }
   dict set used [$best getName] 1
   $iterm connect $best
+
+  # Drive the leaf with the largest tree buffer
+  # An SRAM clock pin (25 fF) loads a leaf as much as fifty registers do, which
+  # left one leaf over the clock slew limit.
+  set driver [[net_driver $best] getInst]
+  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+    $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+  }
   puts [format "clock tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }

@@ -15,6 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset 0.3
 
+# One more M5 pair by the east edge
+# The pitch ends 5 um short of it, and the beat's input buffers crowd there.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset [expr {$core_width - $edge_strap_inset}] -number_of_straps 1
+
 # M6 straps between the reserved bands only
 foreach start $m6_strap_starts {
   add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
@@ -25,10 +32,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins on M4 reach the M5 straps
+# Wide M5 straps over each SRAM
+# Each SRAM draws about a tenth of the partition's power, so its M4 supply pins
+# get their own straps up to M6. The straps keep 0.6 um off both edges, clear
+# of the signal pins on whichever side the copy faces.
 define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -spacing $sram_strap_spacing \
+  -pitch $sram_strap_pitch -offset $sram_strap_offset -number_of_straps $sram_strap_count
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

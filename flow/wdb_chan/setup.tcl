@@ -28,13 +28,19 @@ set cs_pin_step 4
 
 # Power grid
 set rail_width 0.018
-set m5_strap_width 0.12
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_clearance 1.0
+set sram_strap_width 0.792
+set sram_strap_spacing 0.1
+set sram_strap_pitch 1.784
+set sram_strap_offset 0.6
+set sram_strap_count 4
+set edge_strap_inset 1.2
 
 # Routing and taps
 set min_routing_layer M2
@@ -89,10 +95,22 @@ set space_low $core_margin
 foreach band [concat $m6_bands [list [list [expr {$die_height - $core_margin}] $die_height]]] {
   lassign $band band_low band_high
   set start [expr {$space_low + $m6_strap_clearance}]
+  set starts {}
   while {$start + $pair_height <= $band_low - $m6_strap_clearance} {
+    lappend starts $start
+    set start [expr {$start + $m6_strap_pitch}]
+  }
+
+  # Close the gap below each band
+  # The SRAMs span the bands, and their current reaches M6 over the M5 straps,
+  # so one more pair sits right below the band where the pitch leaves a gap.
+  set last_pair [expr {round(($band_low - $m6_strap_clearance - $pair_height) / $band_grid) * $band_grid}]
+  if {$band_high < $die_height && [llength $starts] > 0 && $last_pair - [lindex $starts end] >= 2.0} {
+    lappend starts $last_pair
+  }
+  foreach start $starts {
     lappend m6_strap_starts [format %.3f $start]
     lappend m6_strap_intervals [list [format %.3f $start] [format %.3f [expr {$start + $pair_height}]]]
-    set start [expr {$start + $m6_strap_pitch}]
   }
   set space_low $band_high
 }
