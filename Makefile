@@ -21,6 +21,7 @@ TOP_SDC_FILES := constraints/opuwo_wdb.func.sdc constraints/opuwo_wdb.async.sdc 
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include scripts/targets.mk
 include scripts/flat_timing.mk
 include model/model.mk
 include tests/scan/scan.mk
@@ -81,6 +82,11 @@ mutants:
 	$(SIGNOFF_RUN) signoff/wdb_chan.toml --only mutants --out $(BUILD)/mutants/wdb_chan
 	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --only mutants --out $(BUILD)/mutants/opuwo_wdb
 
+# Top-level feed points of the drop analysis, from the top's grid
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/2_pdn.def
+	$(PYTHON) scripts/power_sources.py --def $< --config signoff/opuwo_wdb.toml
+
 # Constraints of each level against its limits
 # The partition is judged once placed: its scan_out false path matches no path
 # in the synthesized netlist, and only the placed design's open scan inputs show
@@ -95,7 +101,7 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 PYTEST ?= /usr/bin/python3 -m pytest
 
 model-tests:
-	$(PYTEST) -q tests/test_model.py
+	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py
 
 unit:
 	bash tests/unit/run.sh
