@@ -228,8 +228,14 @@ The top's rails and M5 straps serve the spine, channels and strips. M7 straps
 (0.544 um, 10.8 um pitch) cross the partitions and join their M6 straps through
 vias at a 78 nm cut pitch, which the V6 spacing rule needs. M8 (1.6 um, 12 um
 pitch) and M9 (1.6 um, 24 um pitch) form the mesh, with M8 to M9 vias at a
-114 nm cut pitch. Each rail's M9 straps are thus 24 um apart, within the 50 um
-between feed points that the architecture plan's power section asks for.
+114 nm cut pitch. Each rail's M9 straps are 24 um apart.
+
+The drop analysis feeds each rail only where the chip's bumps would meet it:
+16 um pads centered on every second M9 strap of the rail, in three rows 48 um
+apart, so that each rail's feed points stand at most 48 um apart and the two
+rails' pads alternate along the die. ``make power-sources`` writes these
+points into the top's sign-off configuration from the top's grid, as points
+every 2 um along the strap under each pad.
 
 Scan
 ====
