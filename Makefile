@@ -97,6 +97,24 @@ early-chan: $(CHAN_DIR)/3_place.odb
 early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --early $< --out $(BUILD)/early/opuwo_wdb
 
+# Every result from the committed files
+# Layouts of both levels, the abstract, the top's feed points, flat timing,
+# the layout targets, the pin order and the pictures; then each level's whole
+# sign-off, the partition first, one at a time.
+.PHONY: results signoff-all
+results:
+	$(MAKE) synth counts
+	$(MAKE) chan-gds chan-abstract
+	$(MAKE) top-gds power-sources
+	$(MAKE) flat-timing targets pin-order doc-pictures runs/layout_opuwo_wdb_routed.png
+
+signoff-all:
+	$(SIGNOFF_RUN) signoff/wdb_chan.toml
+	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml
+
+runs/layout_opuwo_wdb_routed.png: $(TOP_DIR)/6_final.png
+	cp $< $@
+
 # Reference model and unit testbenches
 PYTEST ?= /usr/bin/python3 -m pytest
 
