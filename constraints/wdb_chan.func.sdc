@@ -23,9 +23,10 @@ set outside [at_mean_arrival clk]
 
 # Core reset
 # Far partitions get it over the near one: a spine register, three buffers
-# and 249 um of wire take 308 ps, and 353 with derate and skew.
+# and 249 um of wire take 308 ps, and 353 with derate and skew. Flat timing of
+# the routed top found 431 ps, so it gets 450.
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
 
 # Configuration
 # The wires to the far partitions took up to 369 ps in the routed top, partly
@@ -52,10 +53,11 @@ set_output_delay {*}$outside -max 500 [get_ports ft_out_*]
 # Far partitions send them over the near one to the spine: two buffers and
 # 244 um of wire take 189 ps, the event register and setup 63. The routed top
 # took up to 418 ps for the events and 672 ps for the credits, whose sum is a
-# chain of full adders. Both leave registers of the partition, which need
-# under 170 ps, so the top gets 450 and 750 ps.
+# chain of full adders, and flat timing of a later top 515 ps for the events.
+# Both leave registers of the partition, which need under 170 ps, so the top
+# gets 540 and 750 ps.
 set_output_delay {*}$outside -min 0 [get_ports evt_*]
-set_output_delay {*}$outside -max 450 [get_ports evt_*]
+set_output_delay {*}$outside -max 540 [get_ports evt_*]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 set_output_delay {*}$outside -max 750 [get_ports in_credit]
 
@@ -63,7 +65,8 @@ set_output_delay {*}$outside -max 750 [get_ports in_credit]
 # The top's 500 ps, a port buffer with 20 um of the north strip (48 in, 56 out),
 # derate and skew, so 580 in and 589 out. The routed top's hold repair added up
 # to three delay cells on these wires (647 ps in, 642 out), which the launch
-# and offer registers absorb. cs_offer_ready feeds logic and keeps 600 ps. Its
+# and offer registers absorb, and flat timing of a later top found 725 ps out.
+# cs_offer_ready feeds logic and keeps 600 ps. Its
 # minimum of -20 ps covers the partition's clock arriving up to 12.5 ps after
 # the top's at FF.
 set_input_delay {*}$outside -min -20 [get_ports cs_offer_ready]
@@ -72,16 +75,18 @@ set_input_delay {*}$outside -min 0 [get_ports cs_launch_*]
 set_input_delay {*}$outside -max 700 [get_ports cs_launch_*]
 set link_outputs [get_ports {cs_offer_valid cs_offer}]
 set_output_delay {*}$outside -min 0 $link_outputs
-set_output_delay {*}$outside -max 680 $link_outputs
+set_output_delay {*}$outside -max 750 $link_outputs
 
 # PHY write bus and alert
 # The top's 400 ps and the same port buffers, so 480 in and 489 out. The alert
 # goes straight to the alert register and leaves room for the routed top's
-# hold cells (537 ps), so it gets 600.
+# hold cells (537 ps), so it gets 600. Flat timing found 596 ps out of the
+# east near partition, whose PHY wires cross the spine's hold cells, so the
+# write bus gets 620.
 set_input_delay {*}$outside -min 0 [get_ports phy_alert]
 set_input_delay {*}$outside -max 600 [get_ports phy_alert]
 set_output_delay {*}$outside -min 0 [get_ports phy_wrdata*]
-set_output_delay {*}$outside -max 520 [get_ports phy_wrdata*]
+set_output_delay {*}$outside -max 620 [get_ports phy_wrdata*]
 
 # Cut scan_out
 # The tester reads scan_out only in shift mode, where wdb_chan.shift.sdc times it.

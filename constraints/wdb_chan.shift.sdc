@@ -20,6 +20,11 @@ set_input_delay {*}$outside -max 4500 $inputs
 set_output_delay {*}$outside -min 0 [delete_from_list [all_outputs] [get_ports ft_out_*]]
 set_output_delay {*}$outside -max 4500 [all_outputs]
 
+# Give scan_out 4.85 ns
+# The far partitions' chain ends cross the near partition to the scan ports
+# beside the spine, which took 790 ps in flat timing of the routed top.
+set_output_delay {*}$outside -max 4850 [get_ports scan_out]
+
 # Feedthrough to the far partition
 # As in functional mode, no bit may change until 30 ps after the mean.
 set_output_delay {*}$outside -min -30 [get_ports ft_out_*]

@@ -95,21 +95,22 @@ Functional mode budgets
    Ports                                  Dir    Top's worst path                               With derate  Budget  Left in
                                                                                                 and skew             partition
    =====================================  =====  =============================================  ===========  ======  ========
-   ``rst_n``                              in     spine register, 3 buffers, 249 um: 308         353          400     570
+   ``rst_n``                              in     spine register, 3 buffers, 249 um: 308;        431          450     370
+                                                 flat: 431
    ``cfg_*``                              in     as ``rst_n``; routed: 369                      369          550     420
    ``in_*``, ``ft_in_*`` (near)           in     crossbar register, buffer, 140 um: 176         215          600     370
    ``in_*`` (far)                         in     near ``ft_out_*`` at 470, 15 um: 472           502          600     370
    ``ft_out_*``                           out    15 um to the far ``in_*``                      502          500     470
-   ``evt_*``                              out    2 buffers, 244 um: 189, event register: 63;    418          450     520
-                                                 routed: 418
+   ``evt_*``                              out    2 buffers, 244 um: 189, event register: 63;    515          540     420
+                                                 routed: 418; flat: 515
    ``in_credit``                          out    2 buffers, 244 um: 189, credit sum: 148;       672          750     220
                                                  routed: 672
    ``cs_offer_ready``                     in     top's 500, port buffer and 20 um: 48           580          600     370
    ``cs_launch_*``                        in     as ``cs_offer_ready``; routed: 647             647          700     270
-   ``cs_offer_valid``, ``cs_offer``       out    top's 500, port buffer and 20 um: 56;          642          680     290
-                                                 routed: 642
+   ``cs_offer_valid``, ``cs_offer``       out    top's 500, port buffer and 20 um: 56;          725          750     215
+                                                 routed: 642; flat: 725
    ``phy_alert``                          in     top's 400, port buffer: 48; routed: 537        537          600     370
-   ``phy_wrdata*``                        out    top's 400, port buffer: 56                     489          520     450
+   ``phy_wrdata*``                        out    top's 400, port buffer: 56; flat: 596          596          620     340
    =====================================  =====  =============================================  ===========  ======  ========
 
 The derate applies to the top's own delay, not to the budget of a top port.
@@ -127,6 +128,13 @@ is only a register and a buffer, the budget now gives the top what the routed
 top needed, with some margin: ``cfg_*``, ``evt_*``, ``in_credit``,
 ``cs_launch_*``, ``cs_offer*`` and ``phy_alert``. ``rst_n`` and
 ``cs_offer_ready`` feed logic inside the partition and keep their budgets.
+
+Flat timing of the second routed top, on the partition with its own SRAM
+grid, found eight ports over these budgets by 22 to 76 ps in the func mode,
+again by the top's hold cells on the PHY and link wires and by the long
+reset and event wires of the far partitions, and ``scan_out`` over its shift
+budget by 290 ps. Each of them now has the flat figure in the table above
+with about 20 ps of margin, and the partition keeps 215 ps or more on each.
 
 The tightest budgets are those of the command-scheduler link (20 ps of margin
 in on ``cs_offer_ready``), because the link's outside budget takes half the
@@ -155,7 +163,9 @@ or from a far partition is that of the configuration inputs with a port buffer
 in place of the register (237 ps, 279 ps with derate and skew) or that of the
 events with an output port buffer at the end (245 ps, 287 ps). Every port of
 the partition therefore gets 4.5 ns in the shift mode, with a minimum of 0
-(``ft_out_*`` keeps its -30 ps).
+(``ft_out_*`` keeps its -30 ps). ``scan_out`` gets 4.85 ns, because a far
+partition's chain ends cross the near partition to the scan ports beside the
+spine, which took 790 ps in flat timing of the second routed top.
 
 Conditions on the top
 =====================

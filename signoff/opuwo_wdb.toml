@@ -35,7 +35,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# SRAM power is an estimate
+# Power and drop analysis
+# Each partition draws what its own sign-off found, SRAM estimates included.
 [power]
 # Feed points, written by scripts/power_sources.py from the top's grid
 # (16 um pads, feed points of each rail 48 um apart)
@@ -746,4 +747,3 @@ sources.VSS = [
   ["M9", 581.296, 114.995],
 ]
 # End of feed points
-macro_mw.fakeregfile_64x64 = 2.5

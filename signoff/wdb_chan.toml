@@ -36,7 +36,7 @@ macro_mw.fakeregfile_64x64 = 2.5
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["cfg_*"]
@@ -56,7 +56,7 @@ output_ns = [-0.03, 0.50]
 [[timing.port]]
 name = ["evt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = ["in_credit"]
@@ -76,7 +76,7 @@ input_ns = [0.0, 0.70]
 [[timing.port]]
 name = ["cs_offer_valid", "cs_offer"]
 modes = ["func"]
-output_ns = [0.0, 0.68]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["phy_alert"]
@@ -86,13 +86,18 @@ input_ns = [0.0, 0.60]
 [[timing.port]]
 name = ["phy_wrdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 4.85]
 
 [[timing.port]]
 name = ["*"]
