@@ -274,6 +274,37 @@ proc buffer_held_inputs {buffer_cell clock_ports} {
   puts "port buffers: $count more inputs buffered"
 }
 
+# Keep the scan_en tree's buffers as sized
+# scan_en is a constant in both modes' constraints, so its tree is untimed, and
+# slew repair on the global routes swapped a buffer of it at the top for the
+# weakest delay cell, which left nine scan-enable pins over the slew limit.
+# Repair may still put new buffers onto its nets.
+proc hold_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set count 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr count
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "scan_en tree: $count buffers kept as sized"
+}
+
 # Bar cells that have no scan twin or that crowd the pins
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}

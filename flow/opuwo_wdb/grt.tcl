@@ -31,6 +31,7 @@ read_flow_constraints
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+hold_scan_enable_tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Buffer the held inputs that repair left without a buffer

@@ -58,11 +58,6 @@ for {set k 32} {$k < 40} {incr k} {
   lappend scan_chains [list $clock "scan_in\[$k\]" "scan_out\[$k\]"]
 }
 
-# scan_en tree fanout at the leaves
-# With 24 pins a leaf, the leaf over the configuration registers ended 4 ps
-# over the slew limit after routing.
-set scan_leaf_fanout 16
-
 # Delay line in front of each scan input, for shift-mode hold at the first flop
 set scan_delay_cell HB4xp67_ASAP7_75t_R
 set scan_delay_count 2
