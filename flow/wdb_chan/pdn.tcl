@@ -22,6 +22,25 @@ set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicr
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset [expr {$core_width - $edge_strap_inset}] -number_of_straps 1
 
+# One more M5 pair beside each SRAM column
+# The SRAMs' grid keeps the core's straps out of their halos, so the logic in
+# a channel between two columns had a strap on one side only, and a leaf clock
+# buffer 4 um from it dropped 5.2 mV along the rails.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set column_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend column_edges [expr {[$box xMin] / double($dbu) - $sram_halo - $sram_side_strap_gap - 2 * $m5_strap_width - $m5_strap_spacing}]
+    lappend column_edges [expr {[$box xMax] / double($dbu) + $sram_halo + $sram_side_strap_gap}]
+  }
+}
+foreach x [lsort -real -unique $column_edges] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset [format %.3f [expr {$x - $core_x}]] -number_of_straps 1
+}
+
 # M6 straps between the reserved bands only
 foreach start $m6_strap_starts {
   add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \

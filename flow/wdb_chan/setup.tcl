@@ -41,6 +41,7 @@ set sram_strap_pitch 1.784
 set sram_strap_offset 0.6
 set sram_strap_count 4
 set edge_strap_inset 1.2
+set sram_side_strap_gap 0.1
 
 # Routing and taps
 set min_routing_layer M2
