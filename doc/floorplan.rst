@@ -157,7 +157,9 @@ Power
 
 M1 and M2 rails follow the rows. M5 straps (0.216 um, 5.4 um pitch) run over
 the logic, with one more pair 1.2 um inside the east edge of the core, where
-the pitch ends 5 um short and the beat's input buffers crowd. M6 straps (0.288
+the pitch ends 5 um short and the beat's input buffers crowd, and one more
+pair 0.1 um outside the halo on each side of every SRAM column, so that each
+channel between columns has a strap on both sides. M6 straps (0.288
 um, 5.4 um pitch) are laid only between the bands, from 1 um off each band
 edge, with one more pair right below each band where the pitch leaves a gap of
 2 um or more. They are the partition's supply pins.
@@ -168,7 +170,8 @@ supply pins therefore get a macro grid of their own: four pairs of M5 straps,
 0.792 um wide at a 1.784 um pitch, which keep 0.6 um off both macro edges so
 that the signal pins stay free on either side of a mirrored copy, joined to
 the M4 pins below and the M6 straps above. With the earlier grid (0.12 um M5
-straps only, two of each net over an SRAM) the drop was 3.46%. The grid
+straps only, two of each net over an SRAM) the drop was 3.46%, and without
+the straps beside the columns 0.74% at a leaf clock buffer in a channel. The grid
 builder warns that the M2 rails in the SRAMs' halo have no via up along the
 SRAM, because the macro grid keeps the core's M5 straps out of the halo. The
 cells there are fed from the ends of those rails, and the drop analysis
