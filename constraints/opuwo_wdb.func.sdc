@@ -51,10 +51,12 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 
 # Cut scan_out
-# The tester reads scan_out only in shift mode, where opuwo_wdb.shift.sdc times it.
-# The delay marks the port as constrained, and the false path drops the paths
-# from the last flop of each chain, which exist once layout stitches the chains.
+# The delay marks the port as constrained. The paths from the last flop of
+# each chain exist once layout stitches the chains.
 set_output_delay {*}$core_outside 0 [get_ports scan_out]
+# scan_out is defined only while scan_en is high (Opuwo-WDB interface,
+# top-level ports), so the tester reads it only in shift mode, where opuwo_wdb.shift.sdc
+# times it.
 set_false_path -to [get_ports scan_out]
 
 source constraints/opuwo_wdb.async.sdc

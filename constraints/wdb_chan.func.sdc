@@ -89,8 +89,10 @@ set_output_delay {*}$outside -min 0 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -max 620 [get_ports phy_wrdata*]
 
 # Cut scan_out
-# The tester reads scan_out only in shift mode, where wdb_chan.shift.sdc times it.
-# The delay marks the port as constrained, and the false path drops the paths
-# from the last flop of each chain, which exist once layout stitches the chains.
+# The delay marks the port as constrained. The paths from the last flop of
+# each chain exist once layout stitches the chains.
 set_output_delay {*}$outside 0 [get_ports scan_out]
+# scan_out is defined only while scan_en is high (Opuwo-WDB interface,
+# top-level ports), so the tester reads it only in shift mode, where wdb_chan.shift.sdc
+# times it.
 set_false_path -to [get_ports scan_out]

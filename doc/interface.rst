@@ -77,6 +77,9 @@ group lies above or below the partition of its channel.
 
 The APB budgets are on ``apb_pclk``. In the shift mode both clocks run at
 10 ns, ``scan_en`` is held at 1, and every port has 4 ns for input and output.
+``scan_out`` is defined only while ``scan_en`` is high. In the func mode it
+carries the last flop of each chain, and the tester does not read it, so it
+has no timing there.
 The two resets are asynchronous at the ports and have a maximum delay of one
 ``clk`` period to their synchronizers.
 

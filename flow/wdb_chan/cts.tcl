@@ -81,11 +81,24 @@ proc ungated_leaf {net} {
   return 0
 }
 
+# Each leaf is placed at the middle of its registers rather than at its
+# driver, so that an SRAM pin joins the registers nearest to it and the leaf's
+# wire does not grow by the way to it.
 set leaves {}
 foreach net [$block getNets] {
   if {[string match clknet* [$net getName]] && [ungated_leaf $net]} {
-    lassign [[[net_driver $net] getInst] getLocation] x y
-    lappend leaves [list $net $x $y]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    lappend leaves [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 }
 puts "clock tree: [llength $leaves] ungated leaf nets"
