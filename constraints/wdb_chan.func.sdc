@@ -68,10 +68,11 @@ set_output_delay {*}$outside -max 750 [get_ports in_credit]
 # and offer registers absorb, and flat timing of a later top found 725 ps out.
 # cs_offer_ready feeds logic and keeps 600 ps. Its
 # minimum of -20 ps covers the partition's clock arriving up to 12.5 ps after
-# the top's at FF.
+# the top's at FF, and up to 17 ps at SS in flat timing of a later top, which
+# the launch inputs and the alert also need.
 set_input_delay {*}$outside -min -20 [get_ports cs_offer_ready]
 set_input_delay {*}$outside -max 600 [get_ports cs_offer_ready]
-set_input_delay {*}$outside -min 0 [get_ports cs_launch_*]
+set_input_delay {*}$outside -min -20 [get_ports cs_launch_*]
 set_input_delay {*}$outside -max 700 [get_ports cs_launch_*]
 set link_outputs [get_ports {cs_offer_valid cs_offer}]
 set_output_delay {*}$outside -min 0 $link_outputs
@@ -83,7 +84,7 @@ set_output_delay {*}$outside -max 750 $link_outputs
 # hold cells (537 ps), so it gets 600. Flat timing found 596 ps out of the
 # east near partition, whose PHY wires cross the spine's hold cells, so the
 # write bus gets 620.
-set_input_delay {*}$outside -min 0 [get_ports phy_alert]
+set_input_delay {*}$outside -min -20 [get_ports phy_alert]
 set_input_delay {*}$outside -max 600 [get_ports phy_alert]
 set_output_delay {*}$outside -min 0 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -max 620 [get_ports phy_wrdata*]

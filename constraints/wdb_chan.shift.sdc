@@ -20,6 +20,13 @@ set_input_delay {*}$outside -max 4500 $inputs
 set_output_delay {*}$outside -min 0 [delete_from_list [all_outputs] [get_ports ft_out_*]]
 set_output_delay {*}$outside -max 4500 [all_outputs]
 
+# Let the link and alert inputs come 20 ps early
+# As in the func mode, the near partitions' clock can arrive up to 17 ps after
+# the top's. scan_in gets 4.55 ns, which the far partitions' chain starts took
+# in flat timing.
+set_input_delay {*}$outside -min -20 [get_ports {cs_offer_ready cs_launch_* phy_alert}]
+set_input_delay {*}$outside -max 4550 [get_ports scan_in]
+
 # Give scan_out 4.85 ns
 # The far partitions' chain ends cross the near partition to the scan ports
 # beside the spine, which took 790 ps in flat timing of the routed top.

@@ -145,11 +145,13 @@ would cost about 40 ps and break them.
 Hold
 ====
 
-Every minimum is 0 but two, so the top must deliver no input before the
-partition's mean clock edge and the partition must change no output before
-it. ``cs_offer_ready`` has a minimum input delay of -20 ps, because flat
-timing at FF found the partition's registers 12.5 ps later than the top's and
-the port's path only 15 ps long. The other exception is ``ft_out_*``, whose minimum output delay is -30 ps: no bit may
+Every minimum is 0 but those of the link inputs, the alert and the
+feedthrough, so the top must deliver no other input before the partition's
+mean clock edge and the partition must change no output before it.
+``cs_offer_ready``, ``cs_launch_*`` and ``phy_alert`` have a minimum input
+delay of -20 ps in both modes, because flat timing found the near partitions'
+registers up to 12.5 ps later than the top's at FF and 17 ps later at SS, and
+these ports' paths from the top's registers are short. The other exception is ``ft_out_*``, whose minimum output delay is -30 ps: no bit may
 change until 30 ps after the near partition's mean clock edge. A far partition
 whose clock comes up to 30 ps later than the near one's then still holds its
 ``in_*`` registers. The flop's own clock-to-output delay at FF (42 ps) covers
@@ -163,9 +165,11 @@ or from a far partition is that of the configuration inputs with a port buffer
 in place of the register (237 ps, 279 ps with derate and skew) or that of the
 events with an output port buffer at the end (245 ps, 287 ps). Every port of
 the partition therefore gets 4.5 ns in the shift mode, with a minimum of 0
-(``ft_out_*`` keeps its -30 ps). ``scan_out`` gets 4.85 ns, because a far
+(``ft_out_*`` keeps its -30 ps, and the link inputs and the alert their
+-20 ps). ``scan_in`` gets 4.55 ns and ``scan_out`` 4.85 ns, because a far
 partition's chain ends cross the near partition to the scan ports beside the
-spine, which took 790 ps in flat timing of the second routed top.
+spine, which took 790 ps in flat timing of the second routed top, and the
+chain starts 20 ps more than 4.5 ns in the third.
 
 Conditions on the top
 =====================
