@@ -27,7 +27,9 @@ add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spa
   -pitch $m9_strap_pitch -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M7}
+# M5 and M7 both run north to south, so the M5 straps reach the mesh through
+# stacks up to the M8 straps instead, at the V6 cut pitch of the partition grid.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -64,7 +66,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set layer [$box getTechLayer]
-      if {[lsearch {M5 M7} [$layer getName]] < 0} {
+      if {[lsearch {M5 M6 M7} [$layer getName]] < 0} {
         continue
       }
       if {[$box yMin] < $band_low} {
