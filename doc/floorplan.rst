@@ -231,7 +231,19 @@ The top's rails and M5 straps serve the spine, channels and strips. M7 straps
 (0.544 um, 10.8 um pitch) cross the partitions and join their M6 straps through
 vias at a 78 nm cut pitch, which the V6 spacing rule needs. M8 (1.6 um, 12 um
 pitch) and M9 (1.6 um, 24 um pitch) form the mesh, with M8 to M9 vias at a
-114 nm cut pitch. Each rail's M9 straps are 24 um apart.
+114 nm cut pitch. Each rail's M9 straps are 24 um apart. The M5 straps join the
+mesh through via stacks up to the M8 straps, because M5 and M7 run in the same
+direction. In the south strip the partitions' halo stops the M5 straps short
+of the first M8 strap, so a pair of M6 straps (0.288 um) runs along the strip
+and joins the M5 and M7 straps. No cell is placed under the north pin band
+over the spine, whose rows could reach a strap only along the rails from
+outside the spine, and the taps there are removed with the rows' other cells.
+
+The partition's abstract writes each of its M6 supply pins as pieces about
+10.8 um long. The top's drop analysis feeds a block's power into the middle
+of each of its supply pin shapes, so with whole straps as pins all of a
+partition's 88 mW entered at its middle column and read 6% of drop, against
+1.5% with the pieces.
 
 The drop analysis feeds each rail only where the chip's bumps would meet it:
 16 um pads centered on every second M9 strap of the rail, in three rows 48 um

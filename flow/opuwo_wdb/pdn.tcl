@@ -33,6 +33,15 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# M6 pair along the south strip
+# The partitions' halo stops the strip's M5 straps below the first M8 strap,
+# so the PHY output buffers there reach the mesh over this pair and the M7
+# straps.
+add_pdn_stripe -grid top -layer M6 -width $strip_m6_width -spacing $strip_m6_spacing \
+  -pitch $m5_strap_pitch -offset $strip_m6_offset -number_of_straps 1
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
 # Partition M6 straps reach the M7 straps
 # Vias from M6 up to M7 keep a 78 nm cut pitch, which the spacing rule of V6
 # needs and the default arrays break.
@@ -78,6 +87,101 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: $trimmed strap and via shapes trimmed out of the pin band"
+
+# Take the M5 to M8 stacks off the partitions' edges
+# An M5 strap can fall right beside a partition, and its stacks' M6 and M7
+# pads then block the router's access to the partition's edge pins (V5 cut
+# spacing at the spine's west edge). The strap stays, only its stacks go.
+set edges {}
+set strip_top [expr {[$die yMax]}]
+foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
+  set box [[$block findInst $name] getBBox]
+  lappend edges [$box xMin] [$box xMax]
+  set strip_top [expr {min($strip_top, [$box yMin])}]
+}
+set keepout [expr {int($stack_edge_keepout * $dbu)}]
+set stacks 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set near 0
+      foreach edge $edges {
+        if {[$box xMax] > $edge - $keepout && [$box xMin] < $edge + $keepout} {
+          set near 1
+        }
+      }
+      if {!$near || [$box dx] > $keepout || [$box yMax] <= $strip_top} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+        if {[lsearch {M5-M6 M6-M7 M7-M8} $layers] >= 0} {
+          odb::dbSBox_destroy $box
+          incr stacks
+        }
+      } elseif {[lsearch {M6 M7} [[$box getTechLayer] getName]] >= 0 && [$box dy] < 2 * $m8_strap_width * $dbu} {
+        odb::dbSBox_destroy $box
+        incr stacks
+      }
+    }
+  }
+}
+puts "pdn: $stacks stack shapes taken off the partitions' edges"
+
+# Cut the south strip's M5 straps back to the partitions' halo
+# Below the partitions the grid builder stretches them, with M6 fill, towards
+# the M8 straps over the partitions, right into the partitions' PHY pins on M5.
+set strip_limit [expr {$strip_top - int($partition_halo * $dbu)}]
+set cut 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set under 0
+      foreach {west east} $edges {
+        if {[$box xMin] >= $west && [$box xMax] <= $east} {
+          set under 1
+        }
+      }
+      if {!$under || [$box yMax] <= $strip_limit || [$box yMin] >= $strip_top} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[$box yMax] > $strip_limit} {
+          odb::dbSBox_destroy $box
+          incr cut
+        }
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
+        odb::dbSBox_destroy $box
+        incr cut
+      } elseif {[$layer getName] eq "M5" && [$box yMin] < $strip_limit} {
+        odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] $strip_limit [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr cut
+      }
+    }
+  }
+}
+puts "pdn: $cut strap, fill and via shapes cut back in the south strip"
+
+# Keep cells out from under the pin band
+# Its rows reach a strap only along the rails from outside the spine, up to
+# 37 um away, where the network input buffers dropped 109 mV.
+# The taps there go too: with no other cell in those rows, none is needed.
+create_blockage -region [list $spine_west [expr {$die_height - $pin_band_depth}] $spine_east $die_height]
+set removed 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box yMax] > $band_low
+      && [$box xMax] > $band_west && [$box xMin] < $band_east} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "pdn: $removed taps taken out from under the pin band"
 
 # Check both nets
 check_supplies

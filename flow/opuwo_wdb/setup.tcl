@@ -42,6 +42,10 @@ set m8_strap_pitch 12.0
 set m9_strap_width 1.6
 set m9_strap_spacing 1.6
 set m9_strap_pitch 24.0
+set strip_m6_width 0.288
+set strip_m6_spacing 0.32
+set strip_m6_offset 0.35
+set stack_edge_keepout 1.5
 
 # Routing and taps
 set min_routing_layer M2

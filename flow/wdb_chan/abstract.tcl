@@ -74,6 +74,38 @@ if {$obstructions < 0 || ![regsub $pattern $tail "\\1[join $m6_rects \n]\n" tail
   error "abstract: no M6 obstruction to open"
 }
 set text "[string range $text 0 [expr {$obstructions - 1}]]$tail"
+
+# Split each supply strap pin into pieces
+# The top's drop analysis feeds a block's power into the middle of each of its
+# supply pin shapes, so a strap pin across the whole partition took all its
+# current at the middle column (6% of drop at the top). Pieces about one of the
+# top's M7 pitches long spread it as the partition's own grid does.
+set supply_pin_piece 10.8
+set pieces 0
+foreach supply {VDD VSS} {
+  set start [string first "  PIN $supply\n" $text]
+  set end [string first "  END $supply\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "abstract: no pin $supply"
+  }
+  set pin_text ""
+  foreach line [split [string range $text $start [expr {$end - 1}]] \n] {
+    if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]
+        && $x2 - $x1 > 2 * $supply_pin_piece} {
+      set count [expr {int(round(($x2 - $x1) / $supply_pin_piece))}]
+      set step [expr {($x2 - $x1) / $count}]
+      for {set k 0} {$k < $count} {incr k} {
+        append pin_text [format "%sRECT  %.3f %s %.3f %s ;\n" $indent [expr {$x1 + $k * $step}] $y1 \
+          [expr {$x1 + ($k + 1) * $step}] $y2]
+        incr pieces
+      }
+    } elseif {$line ne ""} {
+      append pin_text "$line\n"
+    }
+  }
+  set text "[string range $text 0 [expr {$start - 1}]]$pin_text[string range $text $end end]"
+}
+puts "abstract: supply strap pins written as $pieces pieces"
 set output [open $abstract w]
 puts -nonewline $output $text
 close $output
