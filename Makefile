@@ -82,6 +82,10 @@ mutants:
 	$(SIGNOFF_RUN) signoff/wdb_chan.toml --only mutants --out $(BUILD)/mutants/wdb_chan
 	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --only mutants --out $(BUILD)/mutants/opuwo_wdb
 
+coverage:
+	$(SIGNOFF_RUN) signoff/wdb_chan.toml --only coverage --out $(BUILD)/coverage/wdb_chan
+	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --only coverage --out $(BUILD)/coverage/opuwo_wdb
+
 # Top-level feed points of the drop analysis, from the top's grid
 .PHONY: power-sources
 power-sources: $(TOP_DIR)/2_pdn.def
@@ -127,13 +131,13 @@ unit:
 	bash tests/unit/run_top.sh
 
 # Everything that continuous integration runs
-# Mutants join once every testbench run passes: sign-off refuses to draw them
-# while a run fails with no mutant on.
-.PHONY: ci model-tests unit mutants
+.PHONY: ci model-tests unit mutants coverage
 ci:
 	$(MAKE) model-tests
 	$(MAKE) unit
 	$(MAKE) bench
+	$(MAKE) coverage
+	$(MAKE) mutants
 	$(MAKE) ci-place
 	$(MAKE) equiv-chan-place
 	$(MAKE) early-chan
