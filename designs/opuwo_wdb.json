@@ -60,7 +60,7 @@
    "tests/cases/burst_vectors.txt",
    "tests/cases/channel_trace.txt"
   ],
-  "seconds": 15,
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
    "+test=random +seed=1",
@@ -70,7 +70,9 @@
    "+test=replay +seed=5",
    "+test=reset_core +seed=6",
    "+test=reset_apb +seed=7",
-   "+test=config +seed=8"
+   "+test=config +seed=8",
+   "+test=deep +seed=9",
+   "+test=counters +seed=10"
   ],
   "timescale": "1ns/1ps"
  },

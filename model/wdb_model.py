@@ -393,8 +393,12 @@ class Channel:
             self.offer = None
 
         # Age open lines
+        # The age counts from allocation, so a merge does not hold it back.
+        new_line = None
+        if result.lookup is not None and not result.lookup.merged:
+            new_line = result.lookup.line
         for line in self.lines:
-            if line.state == OPEN and line.index != getattr(result.lookup, "line", None):
+            if line.state == OPEN and line.index != new_line:
                 line.age = min(line.age + 1, 63)
 
         # Select the next offer

@@ -339,6 +339,18 @@ def test_threshold_and_timeout():
     driver.run(4)
     assert driver.accepted() == [0]
 
+    # Merges do not hold the age back
+    channel = wm.Channel()
+    channel.configure(threshold=3, timeout=20)
+    driver = Driver(channel)
+    driver.beats[0] = (0, beat_data(1), FULL)
+    driver.beats[5] = (0, beat_data(2), FULL)
+    driver.beats[10] = (0, beat_data(3), FULL)
+    driver.run(21)
+    assert driver.accepted() == []
+    driver.run(1)
+    assert driver.accepted() == [0]
+
 
 # Alert window (DR2, DR6)
 

@@ -11,3 +11,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/opuwo_wdb.sv" -match "*ft_out*"
 
 // The clock gate model carries the kit cell name
 lint_off -rule DECLFILENAME -file "*tests/unit/icg_model.sv"
+
+// The assertion enable starts low in simulation and is set at the first reset
+lint_off -rule PROCASSINIT -file "*rtl/*.sv" -match "*checks_on*"
