@@ -28,6 +28,49 @@ lef = "build/flow/wdb_chan/wdb_chan.lef"
 gds = "build/flow/wdb_chan/6_final.gds"
 lib = { slow = "build/flow/wdb_chan/wdb_chan_slow.lib", typical = "build/flow/wdb_chan/wdb_chan_typical.lib", fast = "build/flow/wdb_chan/wdb_chan_fast.lib" }
 
+# Crossings between apb_pclk and clk
+# The configuration and counter transfers are four-phase handshakes: the
+# sender holds its data while its request level is out, and the receiver loads
+# the data on the synchronized level (Opuwo-WDB specification, configuration
+# transfer and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.apb_stale_q", "u_apb_regs.cfg_req_q", "u_apb_regs.cnt_req_q", "u_core_cfg.cfg_ack_q",
+        "u_core_cfg.cfg_needed_q", "u_core_cfg.cnt_ack_q", "u_core_reset.stage2_q"]
+reason = "request, acknowledge and status levels of the handshakes, and the core's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.shadow_window_q", "u_apb_regs.shadow_timeout_q", "u_apb_regs.shadow_enable_q",
+        "u_apb_regs.shadow_threshold_q", "u_apb_regs.cnt_channel_q", "u_apb_regs.cnt_index_q"]
+to = ["u_core_cfg.window_q", "u_core_cfg.timeout_q", "u_core_cfg.enable_q", "u_core_cfg.threshold_q",
+      "u_core_cfg.snapshot_q"]
+reason = "held by the APB side while its request is out, and loaded by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_cfg.snapshot_q"]
+to = ["u_apb_regs.prdata_q"]
+reason = "held by the core while its acknowledge is out, and read by the APB side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q"]
+reason = "asynchronous core reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1_q"]
+reason = "asynchronous APB reset into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.shadow_threshold_q", "u_apb_regs.window_q"]
+to = ["scan_out"]
+reason = "the last flops of the two apb_pclk chains drive scan_out, which is defined only in the shift mode and cut in the func mode"
+
 # Scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
