@@ -113,8 +113,10 @@ First review
      - serious
      - Pad-width feeds on the M9 straps at most 50 um apart, and shares of
        0.4% for the partition and 2.1% for the top.
-     - The IR-drop checks of both levels at sign-off. With point feeds the
-       top's check fails.
+     - The IR-drop checks of both levels at sign-off, with the top fed at
+       pad-width points 48 um apart (``make power-sources``). The top
+       passes, the partition misses on VSS (*Runs*, whole sign-off of the
+       final partition). Single point feeds were not run.
    * - DR10
      - North-edge pins
      - About 1,400 pins on the 75 um spine edge, against 1,366 places on M5

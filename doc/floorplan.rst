@@ -231,9 +231,12 @@ The top's rails and M5 straps serve the spine, channels and strips. M7 straps
 (0.544 um, 10.8 um pitch) cross the partitions and join their M6 straps through
 vias at a 78 nm cut pitch, which the V6 spacing rule needs. M8 (1.6 um, 12 um
 pitch) and M9 (1.6 um, 24 um pitch) form the mesh, with M8 to M9 vias at a
-114 nm cut pitch. Each rail's M9 straps are 24 um apart. The M5 straps join the
-mesh through via stacks up to the M8 straps, because M5 and M7 run in the same
-direction. In the south strip the partitions' halo stops the M5 straps short
+114 nm cut pitch. Each rail's M9 straps are 24 um apart. The top's M5 straps
+(0.216 um, 5.4 um pitch) join the mesh through via stacks up to the M8
+straps, because M5 and M7 run in the same direction. The stacks have at most
+six rows of cuts, which keeps their M6 pads under the deck's 640 nm limit on
+an M6 shape's height, and none stands within 1.5 um of a partition's edge,
+where its pads would block the access to the edge pins. In the south strip the partitions' halo stops the M5 straps short
 of the first M8 strap, so a pair of M6 straps (0.288 um) runs along the strip
 and joins the M5 and M7 straps. No cell is placed under the north pin band
 over the spine, whose rows could reach a strap only along the rails from

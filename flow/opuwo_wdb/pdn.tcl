@@ -29,7 +29,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # M5 and M7 both run north to south, so the M5 straps reach the mesh through
 # stacks up to the M8 straps instead, at the V6 cut pitch of the partition grid.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Six rows of cuts keep the stacks' M6 pads under the deck's 640 nm limit on an
+# M6 shape's height (M6.W.2), and the 0.216 um M5 straps give the V7 cuts
+# their enclosure on M7 (V7.M7.EN.1).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

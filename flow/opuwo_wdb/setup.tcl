@@ -30,7 +30,7 @@ set scan_pin_step 2
 
 # Power grid
 set rail_width 0.018
-set m5_strap_width 0.12
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m7_strap_width 0.544
