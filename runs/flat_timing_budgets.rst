@@ -2,12 +2,13 @@
 Flat timing and the partition budgets
 =====================================
 
-Flat timing (``make -j2 flat-timing``) was run three times on layouts of
+Flat timing (``make -j2 flat-timing``) was run four times on layouts of
 this round, all built with the partition's own SRAM grid: on commit 2b9cc83,
-on commit cc7e790 after the func budgets below were widened, and on the final
-layouts (partition of commit ad323fc, top of commit 797fa9c) after the shift
-budgets were widened too. Every slack of every run is positive at SS and FF
-in both modes.
+on commit cc7e790 after the func budgets below were widened, on the partition
+of commit ad323fc with the top of commit 797fa9c after the shift budgets were
+widened too, and on the same partition with the final top (commit d16696c).
+Every slack of every run is positive at SS and FF in both modes. The last run
+passes: every port is within its budget in all four placements.
 
 First run: eight ports over budget
 ==================================
@@ -62,8 +63,8 @@ minimum of -20 ps in both modes (the func mode had it for ``cs_offer_ready``
 already), against which the partition's flow repairs hold, and ``scan_in``
 4.55 ns (commit ad323fc).
 
-Final layouts: four func-mode outputs of the east near partition miss
-=====================================================================
+Third run: four func-mode outputs of the east near partition miss
+===================================================================
 
 .. code-block:: text
 
@@ -81,14 +82,30 @@ Final layouts: four func-mode outputs of the east near partition miss
 
    72 other port checks keep at least 6.8 ps.
 
-The shift budgets now hold. The PHY and link outputs of the east near
-partition need up to 45 ps more than their budgets on this top, because the
-top's repair puts a different number of cells on those wires in each
-layout: the last run had the same ports within budget. The partition keeps
-346 ps on the PHY outputs and 208 ps on ``cs_offer``, so the budgets can
-take the figures with margin, but each such change needs a new partition
-layout and its sign-off, which this round did not reach. The check fails, and
-the item is on the pending list.
+The shift budgets held. The PHY and link outputs of the east near partition
+needed up to 45 ps more than their budgets on that top, because the top's
+repair puts a different number of cells on those wires in each layout.
+
+Final layouts: every budget holds
+=================================
+
+.. code-block:: text
+
+   Session   Setup WNS  Setup TNS  Hold WNS  Hold TNS
+   SS func   +10.8      +0.0       +22.4     +0.0
+   SS shift  +125.8     +0.0       +22.4     +0.0
+   FF func   +233.6     +0.0       +10.2     +0.0
+   FF shift  +583.5     +0.0       +10.2     +0.0
+
+   Every port is within its budget.
+   76 other port checks keep at least 2.2 ps.
+   flat timing: PASS
+
+On the final top the same outputs are within budget, but the smallest margin
+is 2.2 ps, and the third run shows that a new top layout can move them by
+tens of picoseconds. The partition keeps 346 ps on the PHY outputs and 208 ps
+on ``cs_offer``, so the next partition layout should take the third run's
+figures into the budgets.
 
 .. table:: Mean clock arrival at the registers, second run (ps)
 
