@@ -34,6 +34,7 @@ The records named in the last column, by their titles, hold the paths, the diagn
    19   opuwo_wdb     routed        +40.1 ps    0          +10.4 ps  0         0      43,398    Top-level power grid
    20   opuwo_wdb     sign-off      +64.8 ps    0          +10.1 ps  0         fail   43,398    Final top
    21   opuwo_wdb     routed        +60.1 ps    0          +13.2 ps  0         0      n/a       Final top
+   22   opuwo_wdb     sign-off      +66.9 ps    0          +12.3 ps  0         pass   44,181    Final top
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -44,11 +45,12 @@ router's own count, except in row 11, where it is the kit's deck run by the
 sign-off command. Rows 9 to 11 are on the RTL of commit 9a245c7, before the
 last change of the drain scheduler; rows 12 to 15 on commit 6ac25ef. Row 15's
 and row 13's slack are sign-off's own, rows 12 and 14 the layout flow's.
-Rows 16 to 21 are on the frozen RTL: row 16 is the partition of commit
+Rows 16 to 22 are on the frozen RTL: row 16 is the partition of commit
 dee9f22 (its own SRAM grid), row 17 the top of commit c943d2b, row 18 the
 final partition (commit ad323fc), rows 19 and 20 the top of commit 797fa9c
-and row 21 the final top (commit d16696c, its via stacks within the deck's
-rules). Rows 16, 18 and 20 are sign-off's own figures, rows 17, 19 and 21 the
-layout flow's. Row 20's DRC failure is the via stacks that row 21 fixes. The records of this round are *Partition power grid*,
+and rows 21 and 22 the final top (commit d16696c, its via stacks within the
+deck's rules). Rows 16, 18, 20 and 22 are sign-off's own figures (row 22 from
+the checks that the change touched), rows 17, 19 and 21 the layout flow's.
+Row 20's DRC failure is the via stacks that rows 21 and 22 fix. The records of this round are *Partition power grid*,
 *Top-level power grid*, *Flat timing and the partition budgets*, *Whole
 sign-off of the final partition* and *Whole sign-off of the final top*.

@@ -51,7 +51,7 @@ Causes and fixes
   strap (1.6 um) against the deck's 640 nm limit on an M6 shape's height, and
   their M7 pads as narrow as the 0.12 um M5 straps, too narrow for the V7
   cuts' enclosure. The stacks now have at most six rows of cuts, and the top's
-  M5 straps are 0.216 um wide (commit of this record). The rebuilt top was
+  M5 straps are 0.216 um wide (commit d16696c). The rebuilt top was
   checked again with ``--only`` as recorded below.
 * ``levels``: the partition's own report ends FAIL, because its whole run
   read pending rows of earlier layouts whose items had come to pass. The
@@ -61,3 +61,31 @@ Causes and fixes
 The drop check passed with the partitions' power (87.6 mW each) fed into
 their supply pins in 10.8 um pieces, as the *Top-level power grid* record
 explains.
+
+Final top
+=========
+
+The top rebuilt with those stacks (commit d16696c) was judged on the checks
+that the change touches (``signoff run signoff/opuwo_wdb.toml --only
+drc,routing,power,ir,slack,electrical,crossings,placement,lvs -j 8``, 33
+minutes):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: setup_slack_ns=0.066895 hold_slack_ns=0.012288 ir_drop_pct=1.635 drc_violations=0
+   SIGNOFF PARTIAL opuwo_wdb (not signed off): 9 passed
+
+The checks left out (design, bench, coverage, mutants, netlist runs,
+equivalence, clocks and the constraint checks) depend on the RTL, the
+testbench and the constraints, which the change did not touch, or on the
+clock tree, which it rebuilt with the same settings. They were not run on
+this layout.
