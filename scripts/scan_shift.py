@@ -182,6 +182,7 @@ class Chain:
         self.index = index
         self.flops = []
         self.inversions = 0
+        self.buffers = 0
         self.clock = None
         self.error = None
 
@@ -296,12 +297,15 @@ class Level:
                     return chain
                 chain.flops.extend(f"{owner.name}.{flop}" for flop in block_chain.flops)
                 chain.inversions += block_chain.inversions
+                chain.buffers += block_chain.buffers
                 net = self.input_bit(owner, pin.replace(out_port, in_port))
                 clock = self.clock_root(self.input_bit(owner, block_chain.clock)) if block_chain.clock else None
                 self.note_clock(chain, clock, owner.name)
             elif re.match(r"(BUF|HB)", cell):
+                chain.buffers += 1
                 net = self.input_bit(owner, "A")
             elif re.match(r"(INV|CKINV)", cell):
+                chain.buffers += 1
                 chain.inversions += 1
                 net = self.input_bit(owner, "A")
             elif cell.startswith("SDF") and pin == "QN":
@@ -451,17 +455,34 @@ def main():
     cell_files = sorted(Path(args.cells).glob("*.v"))
     cells = model_ports([p for p in cell_files if p.name.startswith("asap7sc7p5t")] + args.macro)
     blocks = {}
-    for block in args.block:
-        name, path = block.split("=", 1)
-        say(f"read block {name} from {path}")
-        blocks[name] = analyse(parse_netlist(path)[name], cells, {})
-    say(f"read {args.top} from {args.netlist}")
-    modules = parse_netlist(args.netlist)
-    if args.top not in modules:
-        say(f"no module {args.top} in {args.netlist}")
+    try:
+        for block in args.block:
+            name, path = block.split("=", 1)
+            say(f"read block {name} from {path}")
+            modules = parse_netlist(path)
+            if name not in modules:
+                raise ValueError(f"no module {name} in {path}")
+            blocks[name] = analyse(modules[name], cells, {})
+        say(f"read {args.top} from {args.netlist}")
+        modules = parse_netlist(args.netlist)
+        if args.top not in modules:
+            raise ValueError(f"no module {args.top} in {args.netlist}")
+        level = analyse(modules[args.top], cells, blocks)
+    except ValueError as error:
+        say(str(error))
         say("FAIL")
         return 1
-    level = analyse(modules[args.top], cells, blocks)
+    blocks_used = {i.cell for i in level.module.instances if i.cell in blocks}
+    cells_used = {i.cell for i in level.module.instances}
+    for name in blocks_used:
+        cells_used |= {i.cell for i in blocks[name].module.instances}
+
+    # Stop on cells without a model
+    unknown = sorted(cell for cell in cells_used if cell not in blocks and base_cell(cell) not in cells)
+    if unknown:
+        say(f"no model for {len(unknown)} cells: {' '.join(unknown[:6])}{' ...' if len(unknown) > 6 else ''}")
+        say("FAIL")
+        return 1
     failures = []
 
     # Check the chains in the netlist
@@ -476,17 +497,14 @@ def main():
             on_chain[flop] = chain.index
     off_chain = [flop for flop in level.flops if flop not in on_chain]
     say(f"{len(level.flops)} flops in the netlist, {len(on_chain)} reached from the scan outputs")
+    say(f"{sum(chain.buffers for chain in level.chains.values())} buffers and inverters on the chains")
     if off_chain:
         failures.append(f"{len(off_chain)} flops are on no chain, first {off_chain[0]}")
-    blocks_used = {i.cell for i in level.module.instances if i.cell in blocks}
     if any(chain.clock not in (None,) + CLOCK_PORTS for chain in level.chains.values() if not chain.error):
         failures.append("a chain runs on a clock that the harness does not drive")
 
     # Write the harness, wrappers and file list
     chain_count = len(level.chains)
-    cells_used = {i.cell for i in level.module.instances}
-    for name in blocks_used:
-        cells_used |= {i.cell for i in blocks[name].module.instances}
     write_wrappers(work / "cell_flavors.v", cells_used, cells)
     write_harness(work / "scan_harness.sv", level.module, chain_count)
     files = [str(p) for p in cell_files if p.name.startswith("asap7sc7p5t")]
