@@ -63,6 +63,17 @@ runs/cell_counts.csv: scripts/cell_counts.py $(SYNTH_DIR)/wdb_chan/synth.v $(SYN
 	    wdb_chan=$(SYNTH_DIR)/wdb_chan/synth.v opuwo_wdb=$(SYNTH_DIR)/opuwo_wdb/synth.v \
 	    flat=$(SYNTH_DIR)/opuwo_wdb_flat/synth.v:units
 
+# Placed cells by unit and role, from the final layouts and their netlists
+# Nothing here is a prerequisite, so the target never starts synthesis or layout.
+COUNTS_CHAN_DEF ?= $(CHAN_DIR)/6_final.def
+COUNTS_TOP_DEF ?= $(TOP_DIR)/6_final.def
+COUNTS_FLAT_NETLIST ?= $(SYNTH_DIR)/opuwo_wdb_flat/synth.v
+.PHONY: counts-placed
+counts-placed:
+	@python3 scripts/cell_counts_placed.py --libs "$(SLOW_LIBS)" --output runs/cell_counts_placed.csv \
+	    --layout wdb_chan $(COUNTS_CHAN_DEF) $(CHAN_NETLIST) --layout opuwo_wdb $(COUNTS_TOP_DEF) $(TOP_NETLIST) \
+	    --compare $(COUNTS_FLAT_NETLIST)
+
 # Equivalence of the partition's netlists with its RTL
 equiv-chan: $(SYNTH_DIR)/wdb_chan/synth.v
 	$(call prove_equal,wdb_chan,$(SYNTH_DIR)/wdb_chan,$(BUILD)/equiv/wdb_chan,clk,$<,)
@@ -123,7 +134,7 @@ runs/layout_opuwo_wdb_routed.png: $(TOP_DIR)/6_final.png
 PYTEST ?= /usr/bin/python3 -m pytest
 
 model-tests:
-	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py
+	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py tests/test_cell_counts.py
 
 unit:
 	bash tests/unit/run.sh

@@ -304,12 +304,10 @@ could drain only about 0.46 lines a cycle (29 GB/s against 32 GB/s). ``LINES``
 is therefore at least 48, which leaves about ten lines for those that wait for
 merges or for their drain condition.
 
-The first synthesis at 64 lines came out well above the planned 24,000 cells a
-partition, and the cells fall with the line count. ``LINES`` is therefore 48,
-the least that the drain rate allows and the value nearest the plan. Even so,
-the partition synthesizes about 6% above 24,000 cells before its hold buffers,
-which the plan counts within that figure. The counts at both sizes are in
-*Opuwo-WDB synthesis runs*.
+The first synthesis at 64 lines came out at 32,062 cells a partition, and the
+cells fall with the line count. ``LINES`` is therefore 48, the least that the
+drain rate allows. The counts at both sizes are in *Opuwo-WDB synthesis runs*,
+and the partition's size at 48 lines is given in section Planned size.
 
 Configuration, counters and resets
 ==================================
@@ -470,6 +468,81 @@ ports, and derived from the top's floorplan in *Opuwo-WDB partition port
 budgets*. They hold only while the top keeps the conditions stated there, among
 them the 30 ps between the mean clock arrivals of the two levels.
 
+Planned size
+============
+
+The planned size of each level is the cell count of its final layout as
+recorded at commit 9c95352, which holds the partition of commit ad323fc (its
+whole sign-off, row 18 of *Runs*) and the top of commit d16696c (its sign-off
+checks, row 22). One partition holds 36,289 placed standard cells and the top's
+own logic 44,181, so the block holds 189,337. These counts leave out taps and
+fill, which the tables list apart. The cell limits are the specification's
+limits for each level, which sign-off applies to the synthesized netlist, and
+the planned size does not change them.
+
+You get the counts with ``make counts-placed``. It reads each final layout
+with the netlist it was built from and writes the counts by unit and role to
+``runs/cell_counts_placed.csv``. Synthesis names the registers, clock gates
+and SRAMs after their unit, but the logic, which it merges across units, has
+no such name. A logic cell is therefore counted with the unit whose registers
+or SRAMs it feeds, by majority, and a cell that feeds only ports or partitions
+with the unit that drives it. On the whole-design netlist of *Opuwo-WDB
+synthesis runs*, whose logic keeps its unit names, this rule counts every unit
+of the top, the burst pipeline and the sent queue within 7%. It gives the line
+directory and the drain scheduler about 5,000 cells that the whole-design
+netlist keeps at the partition's own level, and the feedthrough the inverter
+behind each of its flops.
+
+Cells that layout adds are counted by role. A unit's placed count is its
+synthesized count less the cells that repair removed or rebuilt, and the
+rebuilt logic is counted with the repair cells.
+
+.. table:: Planned size of one partition (``wdb_chan``)
+
+   =======================================================  ===========  =======
+   Unit or role                                             Synthesized  Placed
+   =======================================================  ===========  =======
+   Line directory (``u_line_dir``)                          9,000        8,703
+   Drain scheduler (``u_drain_sched``)                      7,782        7,419
+   Burst pipeline (``u_burst_pipe``)                        6,403        6,372
+   Sent queue (``u_sent_queue``)                            1,417        1,414
+   Feedthrough (``u_feedthrough``)                          1,232        1,232
+   Line store (``u_line_store``), without SRAMs             283          276
+   Partition's own logic (``wdb_chan``)                     1,300        1,289
+   Hold buffers                                             0            3,118
+   Port buffers                                             0            1,741
+   Clock tree buffers                                       0            326
+   Scan enable tree and scan input delays                   0            307
+   Repair buffers and rebuilt logic                         0            4,092
+   Standard cells                                           27,417       36,289
+   SRAMs                                                    9            9
+   Taps                                                     0            2,665
+   Fill                                                     0            163,672
+   =======================================================  ===========  =======
+
+.. table:: Planned size of the top's own logic (``opuwo_wdb``)
+
+   =======================================================  ===========  =======
+   Unit or role                                             Synthesized  Placed
+   =======================================================  ===========  =======
+   Crossbar (``u_crossbar``)                                10,019       10,013
+   Core configuration and counters (``u_core_cfg``)         4,854        4,817
+   Ingress port 0 (``u_ingress0``)                          3,104        3,104
+   Ingress port 1 (``u_ingress1``)                          3,104        3,104
+   APB register file (``u_apb_regs``)                       819          818
+   Reset synchronizers (``u_apb_reset``, ``u_core_reset``)  6            6
+   Ties on the far partitions' ``ft_in_*`` pins             1            1,230
+   Top's own buffers                                        8            0
+   Hold buffers                                             0            9,828
+   Port buffers                                             0            3,075
+   Clock tree buffers                                       0            470
+   Scan enable tree and scan input delays                   0            314
+   Repair buffers and rebuilt logic                         0            7,402
+   Standard cells                                           21,915       44,181
+   Taps                                                     0            3,218
+   Fill                                                     0            301,789
+   =======================================================  ===========  =======
+
 Floorplan
 =========
 
@@ -479,12 +552,12 @@ network and APB ports enter on the north edge over the spine, each
 command-scheduler link on the north edge above its partition, and each PHY bus
 on the south edge below it.
 
-The first cut assumed about 24,000 cells a partition. The floorplan scripts
-size the partition and the die from the synthesized netlist, so the sizes as
-built follow the netlist and are recorded in *Floorplan*, sections Partition
-and Top level. At 64 lines the partition came out at about 139 x 119 um, and
-the flow derives it again for 48 lines. The table gives the first cut and the
-rule that sets each region.
+The outlines were sized from the synthesized netlist at 52% starting
+utilization and are fixed since the RTL freeze: 126.792 x 105.840 um for the
+partition and 607.176 x 117.990 um for the die. The partition's settings name
+its site count, so that a change of synthesis or repair no longer moves it, and
+the specification's limits hold both areas (*Floorplan*, sections Partition and
+Top level). The table gives the first cut and the rule that sets each region.
 
 .. table:: Floorplan regions (um)
 
@@ -525,7 +598,7 @@ Hold buffers
 
 Every SRAM input needs about 50 ps of hold at every corner (typical view only,
 an estimate). About 650 distinct SRAM input nets at about five buffers each
-give about 3,250 hold buffers a partition, and they count in the cell estimate.
+give about 3,250 hold buffers a partition, and the final layout has 3,118.
 As BUFx2 (0.073 um\ :sup:`2`) they take 237 um\ :sup:`2`. Each pin channel leaves
 rows 5.4 um wide and 58.2 um long (314 um\ :sup:`2`) between the halos, so the
 two channels hold the buffers at 38% of their rows, with room for pin access
@@ -646,9 +719,9 @@ Targets
                                      one cycle, steady state
    Drain throughput                  32 GB/s per channel, a launch   testbench ``test=workload``
                                      each cycle                      (``channel_drain_gbps``)
-   Cells                             24,000 a partition, hold        synthesis and placement
-                                     buffers included, 15,000 of     reports, summed up in
-                                     the top's own, 111,000 placed   *Opuwo-WDB synthesis runs*
+   Cells                             36,289 placed standard cells a  ``make counts-placed`` on the
+                                     partition, 44,181 of the top's  final layouts (section Planned
+                                     own, 189,337 in all             size)
    SLVT share                        at most 28% of cells at each    own script
                                      level
    Partition utilization, channels   52% at the start, channels at   floorplan check
