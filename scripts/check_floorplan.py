@@ -11,6 +11,7 @@ import sys
 
 # Targets of the specification and the architecture plan
 PARTITION_UTILIZATION = 52.0
+PARTITION_DIE = (126.792, 105.840)
 UTILIZATION_TOLERANCE = 2.0
 MIN_HALO = 1.0
 PARTITION_TOP_LAYER = "M6"
@@ -410,9 +411,11 @@ def check_scan(report, design, chains, sizes):
 
 def partition_checks(report, args, design, start, sizes, settings):
     check_layers(report, settings, PARTITION_TOP_LAYER)
-    report.check("settings", settings.get("target_utilization") == "%.2f" % (PARTITION_UTILIZATION / 100)
-                 and settings.get("band_count") == str(BAND_COUNT),
-                 "target utilization %s, %s bands" % (settings.get("target_utilization"), settings.get("band_count")))
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    report.check("outline", abs(width - PARTITION_DIE[0]) < 0.001 and abs(height - PARTITION_DIE[1]) < 0.001,
+                 "die %.3f x %.3f um, frozen at %.3f x %.3f" % ((width, height) + PARTITION_DIE))
+    report.check("settings", settings.get("band_count") == str(BAND_COUNT), "%s bands" % settings.get("band_count"))
     check_utilization(report, start, sizes)
     check_srams(report, design, sizes, float(settings.get("sram_halo", 0)))
     bands = check_bands(report, design, BAND_COUNT)

@@ -34,24 +34,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[info exists ::env(FLOW_PLANNED_CELL_AREA)] && $::env(FLOW_PLANNED_CELL_AREA) > $cell_area} {
-  puts "floorplan: netlist cells $cell_area um2, sized for the planned $::env(FLOW_PLANNED_CELL_AREA) um2"
-  set cell_area $::env(FLOW_PLANNED_CELL_AREA)
-}
-
-# Size the core width for the target utilization
-# A site count of 4 modulo 8 makes the die width an odd number of half M5
-# pitches, so that mirrored copies keep their north and south pins on the
-# top's tracks.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-while {$core_sites % 8 != 4} {
-  incr core_sites
-}
+# Report the starting utilization of the fixed outline
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site asap7sc7p5t \

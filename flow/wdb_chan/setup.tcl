@@ -3,7 +3,11 @@
 set design wdb_chan
 
 # Floorplan
-set target_utilization 0.52
+# The outline is fixed at RTL freeze (126.792 x 105.840 um), so that a change
+# of synthesis or repair no longer moves it. A site count of 4 modulo 8 makes
+# the die width an odd number of half M5 pitches, so that mirrored copies keep
+# their north and south pins on the top's tracks.
+set core_sites 2308
 set site_width 0.054
 set row_height 0.27
 set core_rows 384
