@@ -119,6 +119,46 @@ foreach left [list $column_a $column_c] right [list $column_b $column_d] {
   create_blockage -soft -region [list [expr {$left + $sram_width}] $row_low $right $sram_top]
 }
 
+# Keep cells out of the rows on a halo's edge
+# The SRAM grid keeps the core's M5 straps out of the halos, so a rail that
+# lies exactly on a halo's lower or upper edge gets no via up along the SRAM,
+# and a cell in the row beside it draws its current along the thin rail from
+# beyond the SRAM's ends (0.53% of drop on VSS at a leaf clock buffer).
+foreach inst $srams {
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu) - $sram_halo}]
+  set east [expr {[$box xMax] / double($dbu) + $sram_halo}]
+  set low [expr {[$box yMin] / double($dbu) - $sram_halo}]
+  set high [expr {[$box yMax] / double($dbu) + $sram_halo}]
+  foreach edge [list $low $high] side {-1 1} {
+    set rows [expr {($edge - $core_margin) / $row_height}]
+    if {abs($rows - round($rows)) > 1e-6} {
+      continue
+    }
+    set outer [expr {$edge + $side * $row_height}]
+    set bottom [expr {min($edge, $outer)}]
+    set top [expr {max($edge, $outer)}]
+    create_blockage -region [list $west $bottom $east $top]
+
+    # Take out the taps there too: the taps on both sides stay within the
+    # tap distance of every cell in that row.
+    set removed 0
+    foreach tap [$block getInsts] {
+      if {[[$tap getMaster] getType] ne "CORE_WELLTAP"} {
+        continue
+      }
+      set tap_box [$tap getBBox]
+      if {[$tap_box xMax] > $west * $dbu && [$tap_box xMin] < $east * $dbu
+          && [$tap_box yMax] > $bottom * $dbu + 1 && [$tap_box yMin] < $top * $dbu - 1} {
+        odb::dbInst_destroy $tap
+        incr removed
+      }
+    }
+    puts [format "floorplan: no cells beside the halo of %s at y %.3f, %d taps taken out" \
+      [$inst getName] $edge $removed]
+  }
+}
+
 # Reserve the M6 bands
 foreach band $m6_bands {
   lassign $band low high
