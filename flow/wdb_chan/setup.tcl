@@ -72,8 +72,8 @@ set cap_margin 10
 set place_density 0.62
 
 # Clock tree and hold
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set sram_clock_pin_names {wclk rclk}
 set hold_margin 10
