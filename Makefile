@@ -26,6 +26,7 @@ include scripts/flat_timing.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include scripts/pictures.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top
@@ -121,14 +122,11 @@ results:
 	$(MAKE) synth counts
 	$(MAKE) chan-gds chan-abstract
 	$(MAKE) top-gds power-sources
-	$(MAKE) flat-timing targets pin-order doc-pictures runs/layout_opuwo_wdb_routed.png
+	$(MAKE) flat-timing targets pin-order doc-pictures routed-pictures
 
 signoff-all:
 	$(SIGNOFF_RUN) signoff/wdb_chan.toml
 	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml
-
-runs/layout_opuwo_wdb_routed.png: $(TOP_DIR)/6_final.png
-	cp $< $@
 
 # Reference model and unit testbenches
 PYTEST ?= /usr/bin/python3 -m pytest
