@@ -26,6 +26,7 @@ include scripts/flat_timing.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include scripts/handoff.mk
 include scripts/pictures.mk
 
 .DEFAULT_GOAL := synth
@@ -132,7 +133,7 @@ signoff-all:
 PYTEST ?= /usr/bin/python3 -m pytest
 
 model-tests:
-	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py tests/test_cell_counts.py
+	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py tests/test_cell_counts.py tests/test_handoff_pins.py
 
 unit:
 	bash tests/unit/run.sh

@@ -177,23 +177,117 @@ gate is open while ``scan_en`` is 1.
 Hand-off views
 ==============
 
-.. table:: Views delivered for ``opuwo_wdb``
+The block is handed over as two folders, one for ``opuwo_wdb`` and one for
+``wdb_chan``, which ``make handoff`` builds from the final layouts of both
+levels. The ``opuwo_wdb`` folder is all that you need to place the block and
+time the chip. The ``wdb_chan`` folder serves when you time the block down to
+the partitions' netlists.
 
-   ======================  ===========================================================
-   View                    Content
-   ======================  ===========================================================
-   GDS                     The whole block, partitions and SRAMs merged.
-   LEF                     Abstract with pins, obstructions up to M9 and power pins.
-   Liberty                 Timing models at SS (0.63 V, 100 C) and FF, func mode.
-   Netlist                 Gate-level Verilog of the routed block, scan included.
-   SPEF                    Extracted parasitics of the top and of each partition.
-   SDC                     Constraints for the func and shift modes, with the clock
-                           crossings and raw-reset bounds.
-   Latency record          Ingress latency of each channel and the launch latency, as
-                           measured by the testbench.
-   ======================  ===========================================================
+.. code-block:: sh
 
-The SRAM model has a typical view only, so every figure that rests on it (SRAM
-access time and hold, power and IR drop) is an estimate, and the Liberty models
-carry it at both corners. The block's README states whether the delivered
-database is signed off.
+   make handoff -j2 FLOW_THREADS=2
+
+By default the target reads the layouts in ``build/flow``, brings any stale
+layout stage up to date first, and writes to ``build/handoff``. To hand off
+frozen layouts, name their folders and an output folder of your own:
+
+.. code-block:: sh
+
+   make handoff -j2 FLOW_THREADS=2 HANDOFF_CHAN_DIR=build/ref/wdb_chan \
+       HANDOFF_TOP_DIR=build/ref/opuwo_wdb HANDOFF_DIR=build/handoff_ref
+
+On frozen layouts the run takes about two and a half minutes on four threads. The
+sessions' logs are kept in ``logs`` beside the two folders.
+
+.. table:: Files of each folder, with ``D`` for ``opuwo_wdb`` or ``wdb_chan`` and ``C`` for ``slow``, ``typical`` or ``fast``
+
+   ============================  ==============================================================
+   File                          Content
+   ============================  ==============================================================
+   ``D.gds``                     Final layout. The top's has the partitions and SRAMs merged.
+   ``D.lef``                     Abstract with signal and power pins. The top's blocks every
+                                 layer up to M9, the partition's leaves its three M6 bands open.
+   ``D_C.lib``                   Timing model at SS, TT or FF, from the func constraints.
+   ``D.v``                       Final netlist without fill and tap cells. The top instantiates
+                                 ``wdb_chan`` as a module, whose netlist lies beside it.
+   ``D_C.spef``                  Parasitics of the level's own nets.
+   ``D.func.sdc``                Stand-alone constraints of the functional mode.
+   ``D.shift.sdc``               Stand-alone constraints of the scan shift mode.
+   ``scan_chains.csv``           Each scan chain with its clock, length and ports.
+   ``sdc_check.txt``             Timing with the stand-alone constraints against the flow's.
+   ``MANIFEST``                  Size, SHA-256 and make target of each file, and the commit.
+   ============================  ==============================================================
+
+The top's timing models are written as the partition's are, one corner in
+each session and from constraints without ``set_driving_cell``, because the
+model writer would count the clock port's driving cell into every arc. The kit
+has one set of extraction rules, so the three SPEF files of a level hold the
+same extraction, the one that the final stage times at every corner. The SRAM
+model has a typical view only, so every figure that rests on it (SRAM access
+time and hold, power and IR drop) is an estimate, and the timing models carry
+it at every corner.
+
+The scan chain list is traced through the delivered netlists from each
+``scan_in`` bit, through the partitions' own chains at the top, and must agree
+with the lengths that stitching reported. On the layouts below the top has 40
+chains of 32,971 flops in all. Chains 0 to 31 hold 834 or 835 flops, 32 to 37
+hold 1,007 or 1,008, and 38 and 39 hold 114 each.
+
+The target writes a folder's ``MANIFEST`` only after these checks pass:
+
+* Each Liberty's pins and the LEF's signal pins equal the netlist's ports in
+  name and direction, with buses expanded (``scripts/check_handoff_pins.py``).
+* The final layout, timed from its DEF and the delivered SPEF at SS and FF
+  with the written constraints alone, gives the same figures as with the
+  flow's constraints, each within 1 ps (``sdc_check.txt``). The figures are
+  the worst setup and hold slack, the total negative slack, the worst slack
+  from inputs and to outputs at each corner, and the setup and hold slack of
+  every port.
+* The top's LEF, timing models and netlist open in fresh sessions of the
+  layout tool and of the timer, which link the netlist with the partitions as
+  blocks and report its paths.
+
+Stand-alone constraints
+-----------------------
+
+The flow's constraints count each port budget from the mean clock arrival at
+the registers, which they find through the sign-off helper of the build
+machine. The delivered files need no such helper. They inline every file that
+the flow's constraints source, set the clocks propagated, and name for each
+clock the register nearest that mean at SS and FF. Every port delay keeps the
+flow's plain value and takes that register as its ``-reference_pin``, so the
+budgets follow the clock tree at every corner. Read them after the clock tree
+is built. The top's files also take the top's derate off the partitions'
+timing views, as the flow does, because the views already carry the
+partitions' own derates. The shift files use OpenSTA's ``delete_from_list``.
+
+The table gives the latency that the budgets assume, counted from the clock
+edge at the driving cell that the constraints put in front of the clock port.
+It is the same in both modes. The figures are those that the clock sessions
+print for the layouts in ``build/ref/wdb_chan`` and ``build/ref/opuwo_wdb``,
+the final layouts of commit 9c95352. Each delivered SDC repeats them for its
+own layouts.
+
+.. table:: Clock latency to the registers' mean, with the reference register's in parentheses (ps)
+
+   =============  ============  =============  =============  =============  ==================================================
+   Level          Clock         SS             TT             FF             Reference register
+   =============  ============  =============  =============  =============  ==================================================
+   ``wdb_chan``   ``clk``       258.2 (258.3)  180.7 (181.1)  138.1 (138.1)  ``u_burst_pipe.phy_wrdata[4]$_DFF_P_``
+   ``opuwo_wdb``  ``clk``       495.2 (495.0)  353.1 (353.3)  272.6 (272.8)  ``u_core_cfg.count_low_q[5]$_SDFFE_PP0P_``
+   ``opuwo_wdb``  ``apb_pclk``  120.5 (120.6)  84.1 (84.1)    63.7 (63.7)    ``u_apb_regs.timeout_q[18]$_SDFFE_PP0P_``
+   =============  ============  =============  =============  =============  ==================================================
+
+On the same layouts the written constraints alone and the flow's gave the
+figures below, and no port's slack differed by more than 0.001 ps.
+
+.. table:: Worst slack with the stand-alone constraints (ps)
+
+   =============  ======  ===========  ==========  =======
+   Level          Mode    Setup at SS  Hold at FF  Ports
+   =============  ======  ===========  ==========  =======
+   ``wdb_chan``   func    10.82        10.24       2,323
+   ``wdb_chan``   shift   4,672.57     10.24       2,323
+   ``opuwo_wdb``  func    60.06        13.24       3,116
+   ``opuwo_wdb``  shift   125.85       13.24       3,116
+   =============  ======  ===========  ==========  =======
