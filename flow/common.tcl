@@ -97,6 +97,16 @@ proc read_flow_constraints {{sdc ""}} {
     error "constraints: reading $sdc gave warnings ($warnings)"
   }
   puts "constraints: $sdc read without warnings"
+
+  # Take the top's derate off the partitions' timing views
+  # A view's arcs already carry the partition's own derates, so derating them
+  # again at the top added 5% to every clock-to-output arc (9 ps of hold at FF).
+  if {[info exists ::block_libs]} {
+    set views [get_lib_cells */$::partition_master]
+    set_timing_derate -early -cell_delay 1.0 $views
+    set_timing_derate -late -cell_delay 1.0 $views
+    puts "constraints: [llength $views] partition views not derated again"
+  }
 }
 
 # Check that every endpoint is timed
