@@ -8,21 +8,91 @@ set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 
-# Build the trees
-# The partitions' clk pins are sinks whose timing views give their insertion
-# delay, and the tree is balanced so that their registers see the clock at
-# the same time as the top's own.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the partitions' clk pins off the clock net
+# The tree builder would treat each pin as a sink with the view's latency
+# behind it and pad the spine's whole tree up to it. The pins get a trunk of
+# their own instead, and the spine's tree is built for its registers alone.
+set clock_port_net [[$block findBTerm clk] getNet]
+set partition_clock_pins {}
+foreach {name orient} $partitions {
+  set iterm [[$block findInst $name] findITerm clk]
+  if {[$iterm getNet] ne $clock_port_net} {
+    error "clock tree: $name/clk is not on the clk port's net"
+  }
+  $iterm disconnect
+  lappend partition_clock_pins $name $iterm
+}
+
+# Build the spine's register trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   {*}[run_hook cts_options $clock_max_skew]
-set_propagated_clock [all_clocks]
+set register_roots [lmap iterm [$clock_port_net getITerms] {
+  expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+}]
+puts "clock tree: register tree from [join $register_roots {, }]"
 
-# Read the constraints again against the built tree
-# The mean clock arrival is taken when the file is read, so the wires are
-# estimated first.
-estimate_parasitics -placement
+# Place one trunk buffer and its output net
+proc trunk_buffer {name x y input_net} {
+  global block dbu clock_trunk_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Build the partitions' trunk
+# The clk pins face the spine at the height of the middle M6 band. The root
+# sits at the spine's center at that height and drives one buffer a pin at
+# the spine's edges. The far partitions' wires cross the near ones in the band.
+set pin_y {}
+set spine_west 0
+set spine_east 1e9
+foreach {name iterm} $partition_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "clock tree: $name/clk has no shape"
+  }
+  set x [expr {$x / double($dbu)}]
+  lappend pin_y [expr {$y / double($dbu)}]
+  if {$x < 300} {
+    set spine_west [expr {max($spine_west, $x)}]
+  } else {
+    set spine_east [expr {min($spine_east, $x)}]
+  }
+}
+set trunk_y [snap_down [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}] $row_height]
+set trunk_x [expr {($spine_west + $spine_east) / 2.0}]
+set trunk_net [trunk_buffer clock_trunk_root $trunk_x $trunk_y $clock_port_net]
+set row 0
+foreach {name iterm} $partition_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  set driver_x [expr {$x < $trunk_x ? $spine_west + $trunk_edge_offset : $spine_east - $trunk_edge_offset}]
+  set driver_y [expr {$trunk_y + (($row % 2) ? 1 : -1) * (1 + $row / 2) * $row_height}]
+  set pin_net [trunk_buffer clock_trunk_$name $driver_x $driver_y $trunk_net]
+  $iterm connect $pin_net
+  incr row
+}
+connect_supplies
+detailed_placement
+set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_flow_constraints
-report_clock_skew
+
+# Estimate the trunk's wires on M6
+# The far pins' wires run in the middle M6 band, but the estimate takes the
+# trunk's nets for signal nets, whose average wire has almost three times M6's
+# resistance, and put 65 ps on a wire of 28. The balance below is judged with
+# M6 wires, and the flow's estimates come back before repair.
+set_wire_rc -signal -layer $trunk_wire_layer
+estimate_parasitics -placement
 
 # Measure a pin's clock arrival, midway between early and late
 proc pin_arrival {pin corner} {
@@ -33,19 +103,24 @@ proc pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Compare each partition's registers with the top's
-# A partition's registers see the clock at its pin's arrival plus the mean
-# latency inside it, which its views record.
+# Read a partition view's mean clock arrival inside the partition
+proc inside_arrival {corner} {
+  global partition_dir
+  set input [open $partition_dir/wdb_chan_$corner.clock]
+  set inside [string trim [read $input]]
+  close $input
+  return $inside
+}
+
+# Compare each partition's registers with the spine's
 proc report_balance {} {
-  global partitions partition_dir
+  global partitions
   foreach corner {slow fast} {
-    set input [open $partition_dir/wdb_chan_$corner.clock]
-    set inside [string trim [read $input]]
-    close $input
+    set inside [inside_arrival $corner]
     set top_mean [mean_clock_arrival clk $corner]
     foreach {name orient} $partitions {
       set arrival [pin_arrival $name/clk $corner]
-      puts [format "clock tree: %s %s pin %.1f + %.1f inside = %.1f ps, top's registers %.1f ps, gap %.1f ps" \
+      puts [format "clock tree: %s %s pin %.1f + %.1f inside = %.1f ps, spine's registers %.1f ps, gap %.1f ps" \
         $corner $name $arrival $inside [expr {$arrival + $inside}] $top_mean \
         [expr {$top_mean - $arrival - $inside}]]
     }
@@ -53,17 +128,27 @@ proc report_balance {} {
 }
 report_balance
 
-# Delay the partitions' clock to the top's registers
-# The tree builder balances each partition pin against the latest register in
-# its view, which leaves the partition's registers on average 30 to 80 ps
-# before the top's at SS. Clock buffers in front of the pin take up the gap at
-# SS, one at a time, while it is over half a buffer's delay.
-set input [open $partition_dir/wdb_chan_slow.clock]
-set inside [string trim [read $input]]
-close $input
+# Delay the near pins to the far ones
+# The far pins' lead comes mostly from their wire, whose delay hardly changes
+# between corners, while a delay buffer's does. Buffers in front of an early
+# pin therefore take up its mean gap at SS and FF, one at a time, while that
+# is over half a buffer's delay, which splits the rest between the corners.
+proc latest_pin {corner} {
+  global partitions
+  set latest 0
+  foreach {name orient} $partitions {
+    set latest [expr {max($latest, [pin_arrival $name/clk $corner])}]
+  }
+  return $latest
+}
+set target [dict create slow [latest_pin slow] fast [latest_pin fast]]
+proc pin_gap {name corner} {
+  global target
+  expr {[dict get $target $corner] - [pin_arrival $name/clk $corner]}
+}
 foreach {name orient} $partitions {
   for {set count 0} {$count < $clock_delay_limit} {incr count} {
-    set gap [expr {[mean_clock_arrival clk slow] - [pin_arrival $name/clk slow] - $inside}]
+    set gap [expr {([pin_gap $name slow] + [pin_gap $name fast]) / 2.0}]
     if {$gap < $clock_delay_step / 2.0} {
       break
     }
@@ -73,7 +158,47 @@ foreach {name orient} $partitions {
   }
   puts [format "clock tree: %d delay buffers in front of %s/clk" $count $name]
 }
+
+# Delay the earlier of the two trees
+# The spine's registers are balanced against the partitions' registers, at
+# the pins' arrival plus the partitions' mean latency inside, on the mean gap
+# at SS and FF as above.
+proc tree_gap {corner} {
+  global partitions
+  set total 0
+  foreach {name orient} $partitions {
+    set total [expr {$total + [pin_arrival $name/clk $corner]}]
+  }
+  expr {$total / ([llength $partitions] / 2) + [inside_arrival $corner] - [mean_clock_arrival clk $corner]}
+}
+set register_delays 0
+set trunk_delays 0
+for {set count 0} {$count < 2 * $clock_delay_limit} {incr count} {
+  set gap [expr {([tree_gap slow] + [tree_gap fast]) / 2.0}]
+  if {abs($gap) < $clock_delay_step / 2.0} {
+    break
+  }
+  if {$gap > 0} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $register_roots] \
+      -buffer_name register_clock_delay -net_name register_clock_delay
+    incr register_delays
+  } else {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins clock_trunk_root/A] \
+      -buffer_name trunk_clock_delay -net_name trunk_clock_delay
+    incr trunk_delays
+  }
+  estimate_parasitics -placement
+}
+puts "clock tree: $register_delays delay buffers in front of the register tree, $trunk_delays in front of the trunk"
 report_balance
+
+# Read the constraints again against the built tree
+# The mean clock arrival is taken when the file is read, so the wires are
+# estimated first.
+set_flow_rc
+estimate_parasitics -placement
+read_flow_constraints
+report_clock_skew
 
 # Repair setup, then hold with a margin for flat timing
 repair_timing -setup

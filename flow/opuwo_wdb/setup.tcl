@@ -73,8 +73,11 @@ set cap_margin 10
 set place_density 0.6
 
 # Clock tree and hold
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_edge_offset 2.0
+set trunk_wire_layer M6
 set clock_max_skew 30
 set clock_delay_cell BUFx4f_ASAP7_75t_R
 set clock_delay_step 20
