@@ -30,6 +30,36 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
+# Keep the buffers from the partitions' chain ends to scan_out
+# The functional constraints cut scan_out, so timing repair took these paths
+# for slack to spare and shrank and lengthened them into chains of delay cells
+# (1.4 ns from a far partition, against the partition's 4.85 ns shift budget).
+# They stay as repair_design left them.
+set block [ord::get_db_block]
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    $net setDoNotTouch 1
+    $driver setDoNotTouch 1
+    incr kept
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "scan: $kept buffers kept on the paths to scan_out"
+
 # Repair setup on the placed wires, then legalize again
 estimate_parasitics -placement
 repair_timing -setup
