@@ -15,25 +15,24 @@ set_case_analysis 0 [get_ports scan_in]
 source constraints/environment.sdc
 
 # Budgets count from the mean clock arrival at the partition's registers. Each
-# covers the top's worst delay over the four placements (near or far, R0 or MY),
-# 5% derate and 30 ps between the top's and the partition's mean clock arrival,
-# as derived in Opuwo-WDB partition port budgets.
+# covers the top's worst delay over the four placements (near or far, R0 or MY)
+# of two top layouts with 20 ps to spare, as derived in Opuwo-WDB partition
+# port budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Core reset
-# Far partitions get it over the near one: a spine register, three buffers
-# and 249 um of wire take 308 ps, and 353 with derate and skew. Flat timing of
-# the routed top found 431 ps, so it gets 450.
+# Far partitions get it over the near one, through a spine register, three
+# buffers and 249 um of wire.
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 450 [get_ports rst_n]
 
 # Configuration
-# The wires to the far partitions took up to 369 ps in the routed top, partly
-# on delay cells of the hold repair. Each input goes straight to a register of
-# the partition, so the budget leaves the top 550 ps.
+# Each input goes straight to a register of the partition, which keeps over
+# 100 ps of its share, so the top gets 620 ps for the far partitions' long
+# buffered wires.
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-set_input_delay {*}$outside -max 550 [get_ports cfg_*]
+set_input_delay {*}$outside -max 620 [get_ports cfg_*]
 
 # Lines from the crossbar or the near partition
 # Near partitions get them from the spine in 215 ps, far ones from the near
@@ -50,43 +49,38 @@ set_output_delay {*}$outside -min -30 [get_ports ft_out_*]
 set_output_delay {*}$outside -max 500 [get_ports ft_out_*]
 
 # Credits and events to the spine
-# Far partitions send them over the near one to the spine: two buffers and
-# 244 um of wire take 189 ps, the event register and setup 63. The routed top
-# took up to 418 ps for the events and 672 ps for the credits, whose sum is a
-# chain of full adders, and flat timing of a later top 515 ps for the events.
-# Both leave registers of the partition, which need under 170 ps, so the top
-# gets 540 and 750 ps.
-set_output_delay {*}$outside -min 0 [get_ports evt_*]
-set_output_delay {*}$outside -max 540 [get_ports evt_*]
+# Far partitions send them over the near one to the spine, where the credits
+# pass a sum of full adders. Both leave registers of the partition, so the top
+# gets 560 and 750 ps. The events are held 30 ps past the mean clock edge,
+# because the spine's registers can be clocked up to 16 ps after the
+# partitions' at SS and the event counters sit right behind the spine's edge.
+set_output_delay {*}$outside -min -30 [get_ports evt_*]
+set_output_delay {*}$outside -max 560 [get_ports evt_*]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 set_output_delay {*}$outside -max 750 [get_ports in_credit]
 
 # Command-scheduler link
-# The top's 500 ps, a port buffer with 20 um of the north strip (48 in, 56 out),
-# derate and skew, so 580 in and 589 out. The routed top's hold repair added up
-# to three delay cells on these wires (647 ps in, 642 out), which the launch
-# and offer registers absorb, and flat timing of a later top found 725 ps out.
-# cs_offer_ready feeds logic and keeps 600 ps. Its
-# minimum of -20 ps covers the partition's clock arriving up to 12.5 ps after
-# the top's at FF, and up to 17 ps at SS in flat timing of a later top, which
-# the launch inputs and the alert also need.
+# The top's 500 ps, a port buffer with 20 um of the north strip, derate and
+# the difference of the mean clock arrivals. cs_offer_ready feeds logic and
+# gets 615 ps, the launch inputs and the offer, which meet registers, 700 and
+# 750. The inputs' minimum of -20 ps covers a partition clocked up to 20 ps
+# after the top at FF, as the alert's does. The offer is held 20 ps past the
+# mean clock edge, for the top's short paths to its ports.
 set_input_delay {*}$outside -min -20 [get_ports cs_offer_ready]
-set_input_delay {*}$outside -max 600 [get_ports cs_offer_ready]
+set_input_delay {*}$outside -max 615 [get_ports cs_offer_ready]
 set_input_delay {*}$outside -min -20 [get_ports cs_launch_*]
 set_input_delay {*}$outside -max 700 [get_ports cs_launch_*]
 set link_outputs [get_ports {cs_offer_valid cs_offer}]
-set_output_delay {*}$outside -min 0 $link_outputs
+set_output_delay {*}$outside -min -20 $link_outputs
 set_output_delay {*}$outside -max 750 $link_outputs
 
 # PHY write bus and alert
-# The top's 400 ps and the same port buffers, so 480 in and 489 out. The alert
-# goes straight to the alert register and leaves room for the routed top's
-# hold cells (537 ps), so it gets 600. Flat timing found 596 ps out of the
-# east near partition, whose PHY wires cross the spine's hold cells, so the
-# write bus gets 620.
+# The top's 400 ps and the same port buffers. The alert goes straight to the
+# alert register and gets 600 ps, the write bus 620. The bus is held 10 ps
+# past the mean clock edge, as the offer is.
 set_input_delay {*}$outside -min -20 [get_ports phy_alert]
 set_input_delay {*}$outside -max 600 [get_ports phy_alert]
-set_output_delay {*}$outside -min 0 [get_ports phy_wrdata*]
+set_output_delay {*}$outside -min -10 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -max 620 [get_ports phy_wrdata*]
 
 # Cut scan_out

@@ -21,16 +21,20 @@ set_output_delay {*}$outside -min 0 [delete_from_list [all_outputs] [get_ports f
 set_output_delay {*}$outside -max 4500 [all_outputs]
 
 # Let the link and alert inputs come 20 ps early
-# As in the func mode, the near partitions' clock can arrive up to 17 ps after
-# the top's. scan_in gets 4.55 ns, which the far partitions' chain starts took
-# in flat timing.
+# As in the func mode. scan_in gets 4.55 ns for the far partitions' chain
+# starts, which cross the near partition from the scan ports beside the spine.
 set_input_delay {*}$outside -min -20 [get_ports {cs_offer_ready cs_launch_* phy_alert}]
 set_input_delay {*}$outside -max 4550 [get_ports scan_in]
 
 # Give scan_out 4.85 ns
-# The far partitions' chain ends cross the near partition to the scan ports
-# beside the spine, which took 790 ps in flat timing of the routed top.
+# The far partitions' chain ends cross the near partition the same way.
 set_output_delay {*}$outside -max 4850 [get_ports scan_out]
+
+# Hold the offer, the write bus and the events past the mean clock edge
+# As in the func mode, for the top's short paths to its ports and registers.
+set_output_delay {*}$outside -min -20 [get_ports {cs_offer_valid cs_offer}]
+set_output_delay {*}$outside -min -10 [get_ports phy_wrdata*]
+set_output_delay {*}$outside -min -30 [get_ports evt_*]
 
 # Feedthrough to the far partition
 # As in functional mode, no bit may change until 30 ps after the mean.

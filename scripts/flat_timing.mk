@@ -17,8 +17,12 @@ FLAT_ENV = FLOW_RESULTS=$(FLAT_DIR) FLOW_THREADS=$(FLOW_THREADS) FLAT_DIR=$(FLAT
 $(FLAT_SPEFS) $(FLAT_RESULTS): private FLOW_THREADS = $(FLAT_THREADS)
 
 .PHONY: flat-timing
+# Every port must keep FLAT_MARGIN under its budget, for the spread between
+# top layouts that the partition port budgets document allows.
+FLAT_MARGIN ?= 20
 flat-timing: $(FLAT_RESULTS) scripts/flat_timing_report.py
-	$(PYTHON) scripts/flat_timing_report.py --dir $(FLAT_DIR) --output $(FLAT_DIR)/summary.rst $(FLAT_SESSIONS)
+	$(PYTHON) scripts/flat_timing_report.py --dir $(FLAT_DIR) --output $(FLAT_DIR)/summary.rst \
+	  --margin $(FLAT_MARGIN) --ports $(FLAT_DIR)/ports.tsv $(FLAT_SESSIONS)
 
 # Extract each level from its final DEF
 $(FLAT_DIR)/%_slow.spef $(FLAT_DIR)/%_fast.spef: $(BUILD)/flow/%/6_final.def $(FLAT_SCRIPT) flow/common.tcl

@@ -59,6 +59,11 @@ def main():
     parser = argparse.ArgumentParser(description="Summarize the flat timing sessions and give the verdict.")
     parser.add_argument("--dir", required=True, help="folder of the sessions")
     parser.add_argument("--output", required=True, help="summary file to write")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="margin in ps that every port must keep under its budget")
+    parser.add_argument("--spread", type=float, default=30.0,
+                        help="largest spread in ps of the mean clock arrivals of the top and the partitions")
+    parser.add_argument("--ports", help="file to write every port check's worst margin to")
     parser.add_argument("sessions", nargs="+", help="sessions such as slow_func")
     args = parser.parse_args()
 
@@ -133,10 +138,15 @@ def main():
 
     # Mean clock arrival
     body = []
+    wide = []
     for session in sessions:
         means = [value("clock", session, owner, "mean_arrival", "all") for owner in ["top"] + instances]
         known = [mean for mean in means if mean is not None]
         spread = max(known) - min(known) if known else None
+        if spread is None or len(known) != len(means):
+            faults.append("%s lacks a mean clock arrival" % session)
+        elif spread > args.spread:
+            wide.append("%s spreads %.1f ps" % (session, spread))
         body.append([session_label(session)] + ["n/a" if mean is None else "%.1f" % mean for mean in means]
                     + ["n/a" if spread is None else "%.1f" % spread])
     out.append(table(["Session", "Top"] + instances + ["Spread"], body))
@@ -151,7 +161,7 @@ def main():
         key = (row["name"], row["check"])
         margin = float(row["value"])
         entry = budgets.setdefault(key, {"worst": None, "over": set()})
-        if margin < 0:
+        if margin < args.margin:
             entry["over"].add((row["session"], row["instance"]))
         if entry["worst"] is None or margin < float(entry["worst"]["value"]):
             entry["worst"] = row
@@ -164,11 +174,23 @@ def main():
         body.append([key[0], direction, key[1], ps(float(worst["value"])), worst["instance"],
                      session_label(worst["session"]), pin, flat, alone, len(budgets[key]["over"])])
     kept = [float(budgets[key]["worst"]["value"]) for key in budgets if not budgets[key]["over"]]
-    budget_text = table(["Port", "Dir", "Check", "Margin", "Placement", "Session", "Worst bit",
-                         "Flat", "Alone", "Over in"], body) if body else "Every port is within its budget."
+    budget_text = "Every port check keeps at least %.0f ps under its budget in every placement." % args.margin
+    if body:
+        budget_text = "Port checks with less than %.0f ps under their budget:\n\n" % args.margin + \
+            table(["Port", "Dir", "Check", "Margin", "Placement", "Session", "Worst bit",
+                   "Flat", "Alone", "Short in"], body)
     if kept:
         budget_text += "\n\n%d other port checks keep at least %.1f ps." % (len(kept), min(kept))
     out.append(budget_text)
+
+    # Write every port check's worst margin
+    if args.ports:
+        with open(args.ports, "w") as handle:
+            handle.write("port\tcheck\tmargin\tplacement\tsession\tbit\n")
+            for key in sorted(budgets):
+                worst = budgets[key]["worst"]
+                handle.write("%s\t%s\t%s\t%s\t%s\t%s\n" % (key[0], key[1], worst["value"], worst["instance"],
+                                                           worst["session"], worst["detail"].split()[0]))
 
     # Judge the slacks and the budgets
     negative = []
@@ -182,11 +204,15 @@ def main():
                                                     row["check"]))
     slack_verdict = "PASS" if not negative and not faults else "FAIL"
     budget_verdict = "PASS" if not over and not faults else "FAIL"
-    verdict = "PASS" if slack_verdict == budget_verdict == "PASS" else "FAIL"
+    clock_verdict = "PASS" if not wide and not faults else "FAIL"
+    verdict = "PASS" if slack_verdict == budget_verdict == clock_verdict == "PASS" else "FAIL"
     lines = ["slack: %s, %d negative" % (slack_verdict, len(negative)),
-             "budgets: %s, %d port checks over budget in some placement" % (budget_verdict, len(over))]
+             "budgets: %s, %d port checks with less than %.0f ps in some placement" %
+             (budget_verdict, len(over), args.margin),
+             "clock means: %s, %d sessions spread over %.0f ps" % (clock_verdict, len(wide), args.spread)]
     lines += ["fault: %s" % fault for fault in faults]
     lines += ["negative: %s" % item for item in negative]
+    lines += ["spread: %s" % item for item in wide]
     lines.append("flat timing: %s" % verdict)
     out.append("\n".join(lines))
 

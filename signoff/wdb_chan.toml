@@ -41,7 +41,7 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = ["in_valid", "in_addr", "in_data", "in_be", "ft_in_*"]
@@ -56,7 +56,7 @@ output_ns = [-0.03, 0.50]
 [[timing.port]]
 name = ["evt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.54]
+output_ns = [-0.03, 0.56]
 
 [[timing.port]]
 name = ["in_credit"]
@@ -66,7 +66,7 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = ["cs_offer_ready"]
 modes = ["func"]
-input_ns = [-0.02, 0.60]
+input_ns = [-0.02, 0.615]
 
 [[timing.port]]
 name = ["cs_launch_*"]
@@ -76,7 +76,7 @@ input_ns = [0.0, 0.70]
 [[timing.port]]
 name = ["cs_offer_valid", "cs_offer"]
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [-0.02, 0.75]
 
 [[timing.port]]
 name = ["phy_alert"]
@@ -86,7 +86,7 @@ input_ns = [0.0, 0.60]
 [[timing.port]]
 name = ["phy_wrdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [-0.01, 0.62]
 
 [[timing.port]]
 name = ["*"]
@@ -98,6 +98,21 @@ output_ns = [0.0, 4.5]
 name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 4.85]
+
+[[timing.port]]
+name = ["cs_offer_valid", "cs_offer"]
+modes = ["shift"]
+output_ns = [-0.02, 4.5]
+
+[[timing.port]]
+name = ["phy_wrdata*"]
+modes = ["shift"]
+output_ns = [-0.01, 4.5]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["shift"]
+output_ns = [-0.03, 4.5]
 
 [[timing.port]]
 name = ["*"]

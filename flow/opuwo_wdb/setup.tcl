@@ -70,7 +70,9 @@ set scan_delay_count 2
 set port_buffer BUFx2_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
-set place_density 0.6
+# A second top for the port budgets' spread between layouts is placed at
+# another density (FLOW_PLACE_DENSITY), in a build folder of its own.
+set place_density [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.6}]
 
 # Clock tree and hold
 set clock_root_buffer BUFx12f_ASAP7_75t_L
