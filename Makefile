@@ -114,20 +114,47 @@ early-chan: $(CHAN_DIR)/3_place.odb
 early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --early $< --out $(BUILD)/early/opuwo_wdb
 
-# Every result from the committed files
-# Layouts of both levels, the abstract, the top's feed points, flat timing,
-# the layout targets, the pin order and the pictures; then each level's whole
-# sign-off, the partition first, one at a time.
-.PHONY: results signoff-all
+# Sign-off from the committed files
+# make signoff rebuilds both levels to GDS with their views, pictures and cell
+# counts, runs the whole sign-off of each level, the partition first and one
+# at a time, and then the project's own checks. Every step runs, and the target
+# fails if any of them fails or a level's verdict is not SIGNOFF PASS.
+.PHONY: signoff results signoff-all own-checks pin-order-check
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(MAKE) results || status=1; \
+	$(MAKE) signoff-all || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: both levels SIGNOFF PASS, own checks passed"; \
+	else echo "signoff: FAIL, see the steps above"; fi; exit $$status
+
 results:
 	$(MAKE) synth counts
 	$(MAKE) chan-gds chan-abstract
 	$(MAKE) top-gds power-sources
-	$(MAKE) flat-timing targets pin-order doc-pictures routed-pictures
+	$(MAKE) doc-pictures routed-pictures counts-placed
 
 signoff-all:
-	$(SIGNOFF_RUN) signoff/wdb_chan.toml
-	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml
+	@mkdir -p $(BUILD)/signoff
+	@status=0; for level in wdb_chan opuwo_wdb; do \
+	  $(SIGNOFF_RUN) signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$level is not signed off"; status=1; }; \
+	done; exit $$status
+
+# Own checks of what sign-off does not judge
+own-checks:
+	@status=0; for check in scan-shift-final xcheck flat-timing targets pin-order-check; do \
+	  $(MAKE) $$check || { echo "own checks: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# The committed pin order document must equal the one the final layouts give
+pin-order-check:
+	@mkdir -p $(TARGETS_DIR)
+	$(TARGETS_CHECK) pin-order --def $(TARGETS_TOP_DEF) --partition-def $(TARGETS_CHAN_DEF) \
+	  --output $(TARGETS_DIR)/pin_order.rst
+	diff -u doc/pin_order.rst $(TARGETS_DIR)/pin_order.rst
+	@echo "pin order: doc/pin_order.rst matches the final layouts"
 
 # Reference model and unit testbenches
 PYTEST ?= /usr/bin/python3 -m pytest
