@@ -30,6 +30,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
+# Keep the scan_en tree as repair_design left it
+# scan_en is held at 0 in the functional constraints, so timing repair took the
+# tree for logic with slack to spare and removed leaf buffers, which left one
+# buffer of the partition driving 71 scan enable pins at 327 ps of slew.
+hold_scan_enable_tree
+
 # Keep the buffers from the partitions' chain ends to scan_out
 # The functional constraints cut scan_out, so timing repair took these paths
 # for slack to spare and shrank and lengthened them into chains of delay cells

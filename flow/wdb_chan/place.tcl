@@ -30,6 +30,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
+# Keep the scan_en tree as repair_design left it
+# scan_en is held at 0 in the functional constraints, so timing repair took the
+# tree for logic with slack to spare and removed leaf buffers, which left one
+# buffer of the partition driving 71 scan enable pins at 327 ps of slew.
+hold_scan_enable_tree
+
 # Repair setup on the placed wires, then legalize again
 estimate_parasitics -placement
 repair_timing -setup
