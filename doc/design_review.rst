@@ -8,9 +8,18 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Each row gives that case, the fix now in the
 *Opuwo-WDB specification* and the testbench run or flow run that covers it.
-Testbench runs are named by their plusargs (``tb/run.sh`` runs them all). The
-run named for a finding drives its failing case and checks the outcome that
-the fix guarantees, so it would fail without the fix.
+Testbench runs are named by their plusargs (``tb/run.sh`` runs them all).
+
+The failing case of every functional finding (DR1 to DR8 and DR14 to DR18) was
+planted back into the design as a deliberate fault. Each fault is a patch in
+``tests/faults/``, listed at the end of the sign-off configuration of the level
+that holds its logic: ``wdb_chan`` for the channel, ``opuwo_wdb`` for the APB
+side, the configuration transfer and the resets. The faults check of the
+sign-off command applies the patch to a copy of the project and runs the
+testbench there. It passes only when the named run, which passes on the design
+as built, fails with the fault. For these findings the last column names the
+patch, its level and the run that failed. Every planted fault was caught, and
+*Planted faults of the design review* records the sign-off runs.
 
 First review
 ============
@@ -33,8 +42,10 @@ First review
      - serious
      - A line allocated while an older line of its address is allocated is
        held, and it is offered only after the older line is freed.
-     - ``test=replay`` rewrites one address across an alert. Without the hold
-       the scoreboard would see the older data last.
+     - ``dr1_no_hold.patch`` (``wdb_chan``) drops the hold. It failed
+       ``test=replay,seed=5``, which rewrites one address across an alert. The
+       scoreboard saw the newer line offered while the older line of its
+       address was still busy.
    * - DR2
      - Window of replayed lines
      - An alert late in the window marks many queued lines, and the head is
@@ -43,8 +54,11 @@ First review
      - serious
      - Only SENT lines whose own window has passed are freed. An alert takes
        its lines out of the queue, and a relaunch restarts the window.
-     - ``test=replay`` with alerts in the last cycles of a window and repeated
-       alerts before the relaunch, checked by the data scoreboard.
+     - ``dr2_queue_kept.patch`` (``wdb_chan``) leaves an alert's lines in the
+       sent queue. It failed ``test=replay,seed=5`` in its first step, the
+       alerts at the window edge, where the queue freed a line that was no
+       longer SENT (assertion ``free_only_sent``). The run also places alerts
+       in the last cycles of a window and repeats them before the relaunch.
    * - DR3
      - Half-launched lines
      - Burst 0 of a line goes out, an alert follows, then burst 1. The line
@@ -52,8 +66,10 @@ First review
      - serious
      - An alert marks every HALF line, and its second launch sends it to
        REPLAY.
-     - ``test=replay`` launches the two bursts of a line far apart with an
-       alert between and expects the line to be replayed.
+     - ``dr3_half_unmarked.patch`` (``wdb_chan``) stops the marking of HALF
+       lines. It failed ``test=replay,seed=5``, which launches the two bursts
+       of a line far apart with an alert between. The line was never offered
+       for replay.
    * - DR4
      - Launch of a line not accepted
      - After a core reset the scheduler launches a line it held before. The
@@ -62,10 +78,11 @@ First review
      - serious
      - A launch acts only on an ACCEPTED line or the unsent burst of a HALF
        line. Any other drives nothing, changes nothing and is counted.
-     - ``test=launch_errors`` with stray, repeated and early strobes, checking
-       the PHY outputs, the credits and ``LAUNCH_ERRORS``.
-       ``test=reset_core`` strobes the launches held from before a core reset
-       in the first cycles after it.
+     - ``dr4_any_launch_taken.patch`` (``wdb_chan``) lets every strobe act,
+       whatever the state of its line. It failed ``test=launch_errors,seed=3``,
+       which sends stray, repeated and early strobes. A burst left on the PHY
+       with no valid launch. ``test=reset_core`` covers the strobes held across
+       a core reset (DR18).
    * - DR5
      - Reset of one domain
      - After a core reset alone the core's window returns to 48 while APB
@@ -75,10 +92,13 @@ First review
      - The core reset is brought into the APB domain. A counter read during
        it ends with an error, and after either reset the configuration is sent
        again before ingress and offers resume.
-     - ``test=reset_core`` reads a counter and writes ``WINDOW`` during a core
-       reset in mid-traffic, then probes the window the core uses.
-       ``test=reset_apb`` resets the APB side alone and reads ``ID`` in the
-       first cycle after. A hung read fails the APB monitor.
+     - ``dr5_core_reset_unseen.patch`` (``opuwo_wdb``) keeps the core reset
+       out of the APB domain. It failed ``test=reset_core,seed=6``, which reads
+       a counter and writes ``WINDOW`` during a core reset in mid-traffic, then
+       probes the window the core uses. ``STATUS.core_reset`` stayed 0 and the
+       counter read ended without an error. ``test=reset_apb`` resets the APB
+       side alone and reads ``ID`` in the first cycle after. No fault was
+       planted for that run.
    * - DR6
      - Window start
      - The window started at the second launch strobe, five cycles before the
@@ -87,8 +107,10 @@ First review
      - moderate
      - The window counts from the cycle the second burst is on the PHY bus
        and allows for the alert register.
-     - ``test=replay`` with alerts exactly W and W + 1 cycles after the data,
-       for W = 0, 1 and 48.
+     - ``dr6_window_from_launch.patch`` (``wdb_chan``) starts the window at
+       the launch decision. It failed ``test=replay,seed=5``, which raises
+       alerts exactly W and W + 1 cycles after the data for W = 0, 1 and 48.
+       At the first window edge the alert at W no longer replayed the line.
    * - DR7
      - Partial bit
      - The byte enables live only in the ninth SRAM, whose read port serves
@@ -96,16 +118,21 @@ First review
        cycles, 21.3 GB/s.
      - moderate
      - Each line keeps a flag set by one beat with all 64 byte enables.
-     - The scoreboard checks the partial bit of every offer in ``test=random``
-       and ``test=workload``.
+     - ``dr7_full_flag_first_beat.patch`` (``wdb_chan``) takes a line's flag
+       from its first beat alone. It failed ``test=random,seed=1``, whose
+       scoreboard checks the partial bit of every offer and found lines
+       written whole by a later beat offered as partial. ``test=workload``
+       writes each line with one full beat and cannot show this fault.
    * - DR8
      - PHY byte mask
      - A DFI lane mask would gate symbols that carry bits of enabled bytes,
        and some lanes had no mask bit.
      - moderate
      - ``phyC_wrdata_mask`` has one bit for each data byte before encoding.
-     - The scoreboard checks the mask against the merged byte enables in
-       ``test=random``.
+     - ``dr8_lane_mask.patch`` (``wdb_chan``) gives the mask one bit for each
+       group of seven symbols. It failed ``test=random,seed=1``, whose
+       scoreboard checks the mask against the merged byte enables. The bus
+       carried data bytes under the mask.
    * - DR9
      - Top IR drop
      - The SRAMs draw about 1.9 W/mm\ :sup:`2`. Single point feeds every
@@ -179,9 +206,10 @@ The plan as fixed was reviewed again for its reset and alert rules.
        freed without a replay.
      - serious
      - The registered alert acts in every cycle in which it is high.
-     - ``test=replay`` holds the alert high for 60 cycles while bursts keep
-       leaving, and the scoreboard checks the replay offers that follow and
-       the final memory image.
+     - ``dr14_alert_edge.patch`` (``wdb_chan``) acts on the alert's rising
+       edge only. It failed ``test=replay,seed=5`` in the step that holds the
+       alert high for 60 cycles while bursts keep leaving. The replay offers
+       that the scoreboard expected did not come.
    * - DR15
      - Short core reset
      - A core reset shorter than an ``apb_pclk`` period was never seen on the
@@ -189,9 +217,13 @@ The plan as fixed was reviewed again for its reset and alert rules.
      - serious
      - The core asks for its configuration with a level from its reset until
        it has loaded one, synchronized into the APB domain.
-     - ``test=config`` with a core reset of four ``clk`` cycles, shorter than
-       one ``apb_pclk`` period. Without the fix ``nwN_ready`` would never rise
-       and the wait for ingress would fail the run.
+     - ``dr15_reset_edge_request.patch`` (``opuwo_wdb``) sends the
+       configuration only after the APB side has seen the core reset. It
+       failed ``test=config,seed=8``, where ``nwN_ready`` stayed low after a
+       core reset of four ``clk`` cycles. That reset now starts just after an
+       ``apb_pclk`` edge, so that no edge of that clock samples it. At the
+       phase the run used before, the APB side saw the reset and the fault
+       was not caught.
    * - DR16
      - Offer across an APB reset
      - An APB reset alone withdrew an offer that was presented but not yet
@@ -199,17 +231,22 @@ The plan as fixed was reviewed again for its reset and alert rules.
      - serious
      - Offers already presented stay valid and unchanged. Only new offers
        wait for the configuration.
-     - ``test=reset_apb`` with an APB reset while an offer waits on a low
-       ready. The link monitor checks that the offer stays unchanged.
+     - ``dr16_offer_withdrawn.patch`` (``wdb_chan``) clears the offer
+       register while the channel does not run. It failed
+       ``test=reset_apb,seed=7``, which resets the APB side while an offer
+       waits on a low ready. The link monitor saw the offer withdrawn.
    * - DR17
      - Clearing a channel enable
      - The effect of clearing ``CTRL.enable`` in mid-traffic was undefined.
      - moderate
      - It stops only new first-time offers. Beats are taken while credits
        last, and pending offers, launches, windows and replays go on.
-     - ``test=config`` clears one channel's enable in mid-traffic with an
-       offer pending and alerts on that channel, then checks that every
-       channel drains and that memory holds the newest data.
+     - ``dr17_enable_stops_replays.patch`` (``wdb_chan``) stops replay
+       offers too while the enable is clear. It failed ``test=config,seed=8``,
+       which clears one channel's enable with an offer pending and raises an
+       alert on the first line sent after that. The line's replay was not
+       offered. With the run's random alerts alone, as before that alert was
+       added to the testbench, the fault was not caught.
 
 Found by the protocol model
 ===========================
@@ -240,8 +277,18 @@ the block can catch. It is settled by a rule on the command scheduler.
        ``rst_n`` or is reset with it), and replaces its record of a line when
        it accepts a new offer of it. Stated in *Opuwo-WDB interface*, section
        Core reset, and in the integration notes.
-     - The message model (``make model``) with ``STALE_COMMANDS`` false. Set to
-       true, it fails with the trace in
-       ``tests/cases/model_cex_stale_launch_after_reset.txt``.
-       ``test=reset_core`` strobes the launches held from before a core reset
-       in its first cycles and checks that none reaches the PHY.
+     - The failing case lies outside the block, because no launch rule can
+       tell the held strobe from the scheduler's first strobe for the new
+       offer, so it cannot be planted in the RTL. ``dr18_stale_commands.patch``
+       (``opuwo_wdb``) sets ``STALE_COMMANDS`` to true in the message model,
+       and ``make model-messages`` then failed on the invariant "half line has
+       one burst out" (trace in
+       ``tests/cases/model_cex_stale_launch_after_reset.txt``). The block's
+       own share is that a held strobe drives nothing while its line is FREE.
+       ``dr18_free_line_launched.patch`` (``wdb_chan``) takes such strobes, and
+       it failed ``test=reset_core,seed=6``, which sends the strobes held from
+       before a core reset in its first cycles after it. A burst left with no
+       valid launch. The testbench now launches nothing during the reset.
+       Before, it went on launching while the reset was on, and
+       ``test=reset_core`` then passed with ``dr4_any_launch_taken.patch``,
+       which takes such strobes too.

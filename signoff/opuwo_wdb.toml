@@ -790,3 +790,18 @@ sources.VSS = [
   ["M9", 581.296, 114.995],
 ]
 # End of feed points
+
+# Planted faults of the design review
+[[fault]]
+patch = "tests/faults/dr5_core_reset_unseen.patch"
+fails = "bench:run/test=reset_core,seed=6"
+
+[[fault]]
+patch = "tests/faults/dr15_reset_edge_request.patch"
+fails = "bench:run/test=config,seed=8"
+
+# The block cannot tell a held strobe from a new one, so the message model checks the rule
+[[fault]]
+patch = "tests/faults/dr18_stale_commands.patch"
+command = "make model-messages || { grep 'failed' build/model/wdb_messages.log; exit 1; }"
+says = 'invariant "half line has one burst out" failed'

@@ -118,3 +118,48 @@ output_ns = [-0.03, 4.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Planted faults of the design review
+[[fault]]
+patch = "tests/faults/dr1_no_hold.patch"
+fails = "bench:run/test=replay,seed=5"
+
+[[fault]]
+patch = "tests/faults/dr2_queue_kept.patch"
+fails = "bench:run/test=replay,seed=5"
+
+[[fault]]
+patch = "tests/faults/dr3_half_unmarked.patch"
+fails = "bench:run/test=replay,seed=5"
+
+[[fault]]
+patch = "tests/faults/dr4_any_launch_taken.patch"
+fails = "bench:run/test=launch_errors,seed=3"
+
+[[fault]]
+patch = "tests/faults/dr6_window_from_launch.patch"
+fails = "bench:run/test=replay,seed=5"
+
+[[fault]]
+patch = "tests/faults/dr7_full_flag_first_beat.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/dr8_lane_mask.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/dr14_alert_edge.patch"
+fails = "bench:run/test=replay,seed=5"
+
+[[fault]]
+patch = "tests/faults/dr16_offer_withdrawn.patch"
+fails = "bench:run/test=reset_apb,seed=7"
+
+[[fault]]
+patch = "tests/faults/dr17_enable_stops_replays.patch"
+fails = "bench:run/test=config,seed=8"
+
+[[fault]]
+patch = "tests/faults/dr18_free_line_launched.patch"
+fails = "bench:run/test=reset_core,seed=6"
