@@ -147,6 +147,20 @@ still open is sent again. It covers the whole channel, not one line.
   ``phyC_wrdata_en`` is 1. A mask bit of 1 means that the byte must not be
   written, and the byte is sent as 0.
 
+Latency
+=======
+
+A beat that does not wait at the crossbar is written into its line store 4
+cycles after its port register loads on channels 1 and 2, and 5 cycles after
+on channels 0 and 3, which lie at the block's ends. A valid launch strobe puts
+its burst on the PHY bus 5 cycles later on every channel. The specification's
+limits are 6 cycles for ingress and 7 for launch. *Ingress and launch latency*
+records how the testbench measures both and the figures on the current RTL.
+They are cycle counts, so they do not change with the corner. A beat whose head
+loses the crossbar to the other port, or finds its channel without a credit,
+waits longer, so do not take the ingress figure as a bound when both ports
+load one channel.
+
 Scan
 ====
 
