@@ -135,10 +135,11 @@ results:
 	$(MAKE) top-gds power-sources
 	$(MAKE) doc-pictures routed-pictures counts-placed
 
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with the figures of these runs.
 signoff-all:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for level in wdb_chan opuwo_wdb; do \
-	  $(SIGNOFF_RUN) signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	  $(SIGNOFF_RUN) $(if $(SIGNOFF_RECORD),--record) signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; exit $$status
 

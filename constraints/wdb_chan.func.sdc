@@ -63,12 +63,12 @@ set_output_delay {*}$outside -max 750 [get_ports in_credit]
 # The top's 500 ps, a port buffer with 20 um of the north strip, derate and
 # the difference of the mean clock arrivals. cs_offer_ready feeds logic and
 # gets 615 ps, the launch inputs and the offer, which meet registers, 700 and
-# 750. The inputs' minimum of -20 ps covers a partition clocked up to 20 ps
+# 750. The inputs' minimum of -30 ps covers a partition clocked up to 30 ps
 # after the top at FF, as the alert's does. The offer is held 20 ps past the
 # mean clock edge, for the top's short paths to its ports.
-set_input_delay {*}$outside -min -20 [get_ports cs_offer_ready]
+set_input_delay {*}$outside -min -30 [get_ports cs_offer_ready]
 set_input_delay {*}$outside -max 615 [get_ports cs_offer_ready]
-set_input_delay {*}$outside -min -20 [get_ports cs_launch_*]
+set_input_delay {*}$outside -min -30 [get_ports cs_launch_*]
 set_input_delay {*}$outside -max 700 [get_ports cs_launch_*]
 set link_outputs [get_ports {cs_offer_valid cs_offer}]
 set_output_delay {*}$outside -min -20 $link_outputs
@@ -78,7 +78,7 @@ set_output_delay {*}$outside -max 750 $link_outputs
 # The top's 400 ps and the same port buffers. The alert goes straight to the
 # alert register and gets 600 ps, the write bus 620. The bus is held 10 ps
 # past the mean clock edge, as the offer is.
-set_input_delay {*}$outside -min -20 [get_ports phy_alert]
+set_input_delay {*}$outside -min -30 [get_ports phy_alert]
 set_input_delay {*}$outside -max 600 [get_ports phy_alert]
 set_output_delay {*}$outside -min -10 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -max 620 [get_ports phy_wrdata*]

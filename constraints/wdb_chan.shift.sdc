@@ -20,10 +20,10 @@ set_input_delay {*}$outside -max 4500 $inputs
 set_output_delay {*}$outside -min 0 [delete_from_list [all_outputs] [get_ports ft_out_*]]
 set_output_delay {*}$outside -max 4500 [all_outputs]
 
-# Let the link and alert inputs come 20 ps early
+# Let the link and alert inputs come 30 ps early
 # As in the func mode. scan_in gets 4.55 ns for the far partitions' chain
 # starts, which cross the near partition from the scan ports beside the spine.
-set_input_delay {*}$outside -min -20 [get_ports {cs_offer_ready cs_launch_* phy_alert}]
+set_input_delay {*}$outside -min -30 [get_ports {cs_offer_ready cs_launch_* phy_alert}]
 set_input_delay {*}$outside -max 4550 [get_ports scan_in]
 
 # Give scan_out 4.85 ns

@@ -66,12 +66,12 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = ["cs_offer_ready"]
 modes = ["func"]
-input_ns = [-0.02, 0.615]
+input_ns = [-0.03, 0.615]
 
 [[timing.port]]
 name = ["cs_launch_*"]
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [-0.03, 0.70]
 
 [[timing.port]]
 name = ["cs_offer_valid", "cs_offer"]
@@ -81,7 +81,7 @@ output_ns = [-0.02, 0.75]
 [[timing.port]]
 name = ["phy_alert"]
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [-0.03, 0.60]
 
 [[timing.port]]
 name = ["phy_wrdata*"]
