@@ -51,13 +51,13 @@ set_output_delay {*}$outside -max 500 [get_ports ft_out_*]
 # Credits and events to the spine
 # Far partitions send them over the near one to the spine, where the credits
 # pass a sum of full adders. Both leave registers of the partition, so the top
-# gets 560 and 750 ps. The events are held 30 ps past the mean clock edge,
+# gets 560 and 790 ps. The events are held 30 ps past the mean clock edge,
 # because the spine's registers can be clocked up to 16 ps after the
 # partitions' at SS and the event counters sit right behind the spine's edge.
 set_output_delay {*}$outside -min -30 [get_ports evt_*]
 set_output_delay {*}$outside -max 560 [get_ports evt_*]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
-set_output_delay {*}$outside -max 750 [get_ports in_credit]
+set_output_delay {*}$outside -max 790 [get_ports in_credit]
 
 # Command-scheduler link
 # The top's 500 ps, a port buffer with 20 um of the north strip, derate and

@@ -61,7 +61,7 @@ output_ns = [-0.03, 0.56]
 [[timing.port]]
 name = ["in_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.79]
 
 [[timing.port]]
 name = ["cs_offer_ready"]

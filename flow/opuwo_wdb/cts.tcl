@@ -161,33 +161,64 @@ foreach {name orient} $partitions {
 
 # Delay the earlier of the two trees
 # The spine's registers are balanced against the partitions' registers, at
-# the pins' arrival plus the partitions' mean latency inside, on the mean gap
-# at SS and FF as above.
-proc tree_gap {corner} {
-  global partitions
-  set total 0
-  foreach {name orient} $partitions {
-    set total [expr {$total + [pin_arrival $name/clk $corner]}]
-  }
-  expr {$total / ([llength $partitions] / 2) + [inside_arrival $corner] - [mean_clock_arrival clk $corner]}
+# the pins' arrival plus the partitions' mean latency inside. The trunk's
+# wires make the partitions relatively later at FF than at SS, so a delay
+# buffer goes in while it makes the worst gap over both corners and all four
+# partitions smaller. On the mean gap alone the far partitions were left
+# 25 ps after the spine at FF, and the top then put hold cells on their link
+# inputs.
+proc tree_gap {name corner} {
+  expr {[pin_arrival $name/clk $corner] + [inside_arrival $corner] - [mean_clock_arrival clk $corner]}
 }
+proc tree_gaps {} {
+  global partitions
+  set gaps {}
+  foreach corner {slow fast} {
+    foreach {name orient} $partitions {
+      dict set gaps $corner,$name [tree_gap $name $corner]
+    }
+  }
+  return $gaps
+}
+proc worst_gap {gaps {shift {slow 0 fast 0}}} {
+  set worst 0
+  dict for {key gap} $gaps {
+    set corner [lindex [split $key ,] 0]
+    set worst [expr {max($worst, abs($gap - [dict get $shift $corner]))}]
+  }
+  return $worst
+}
+
+# Put in the first delay buffer on the side that the mean gap names, and take
+# its delay at each corner as the step of the next ones
 set register_delays 0
 set trunk_delays 0
-for {set count 0} {$count < 2 * $clock_delay_limit} {incr count} {
-  set gap [expr {([tree_gap slow] + [tree_gap fast]) / 2.0}]
-  if {abs($gap) < $clock_delay_step / 2.0} {
-    break
+set gaps [tree_gaps]
+set mean 0
+dict for {key gap} $gaps {
+  set mean [expr {$mean + $gap / [dict size $gaps]}]
+}
+if {abs($mean) >= $clock_delay_step / 2.0} {
+  set side [expr {$mean > 0 ? "register" : "trunk"}]
+  set load_pins [expr {$side eq "register" ? $register_roots : "clock_trunk_root/A"}]
+  set step {}
+  for {set count 0} {$count < 2 * $clock_delay_limit} {incr count} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $load_pins] \
+      -buffer_name ${side}_clock_delay -net_name ${side}_clock_delay
+    incr ${side}_delays
+    estimate_parasitics -placement
+    set new_gaps [tree_gaps]
+    if {$step eq ""} {
+      set step [dict create]
+      foreach corner {slow fast} {
+        dict set step $corner [expr {[dict get $gaps $corner,u_chan0] - [dict get $new_gaps $corner,u_chan0]}]
+      }
+    }
+    set gaps $new_gaps
+    if {[worst_gap $gaps $step] >= [worst_gap $gaps]} {
+      break
+    }
   }
-  if {$gap > 0} {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $register_roots] \
-      -buffer_name register_clock_delay -net_name register_clock_delay
-    incr register_delays
-  } else {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins clock_trunk_root/A] \
-      -buffer_name trunk_clock_delay -net_name trunk_clock_delay
-    incr trunk_delays
-  }
-  estimate_parasitics -placement
 }
 puts "clock tree: $register_delays delay buffers in front of the register tree, $trunk_delays in front of the trunk"
 report_balance

@@ -66,6 +66,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan: $kept buffers kept on the paths to scan_out"
 
+# Keep the link and alert inputs to their port buffers
+# Each runs from its port through one port buffer to a partition pin 20 um
+# away. The partition takes these inputs up to 30 ps before its mean clock
+# edge, but the top's hold repair, with its own margin over the timing views,
+# put a 79 ps hold cell on a far partition's cs_offer_ready wire, which broke
+# the pin's setup budget. Flat timing keeps over 20 ps of hold on these
+# wires without hold cells.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(cs[0-9]_offer_ready|cs[0-9]_launch_|phy[0-9]_alert)} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 1
+      foreach output [$buffer getITerms] {
+        if {[$output isOutputSignal]} {
+          [$output getNet] setDoNotTouch 1
+        }
+      }
+      incr kept
+    }
+  }
+}
+puts "ports: $kept link and alert input wires kept to their port buffers"
+
 # Repair setup on the placed wires, then legalize again
 estimate_parasitics -placement
 repair_timing -setup
