@@ -76,11 +76,11 @@ set_output_delay {*}$outside -max 750 $link_outputs
 
 # PHY write bus and alert
 # The top's 400 ps and the same port buffers. The alert goes straight to the
-# alert register and gets 600 ps, the write bus 620. The bus is held 10 ps
+# alert register and gets 600 ps, the write bus 620. The bus is held 20 ps
 # past the mean clock edge, as the offer is.
 set_input_delay {*}$outside -min -30 [get_ports phy_alert]
 set_input_delay {*}$outside -max 600 [get_ports phy_alert]
-set_output_delay {*}$outside -min -10 [get_ports phy_wrdata*]
+set_output_delay {*}$outside -min -20 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -max 620 [get_ports phy_wrdata*]
 
 # Cut scan_out

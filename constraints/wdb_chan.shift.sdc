@@ -33,7 +33,7 @@ set_output_delay {*}$outside -max 4850 [get_ports scan_out]
 # Hold the offer, the write bus and the events past the mean clock edge
 # As in the func mode, for the top's short paths to its ports and registers.
 set_output_delay {*}$outside -min -20 [get_ports {cs_offer_valid cs_offer}]
-set_output_delay {*}$outside -min -10 [get_ports phy_wrdata*]
+set_output_delay {*}$outside -min -20 [get_ports phy_wrdata*]
 set_output_delay {*}$outside -min -30 [get_ports evt_*]
 
 # Feedthrough to the far partition

@@ -86,7 +86,7 @@ input_ns = [-0.03, 0.60]
 [[timing.port]]
 name = ["phy_wrdata*"]
 modes = ["func"]
-output_ns = [-0.01, 0.62]
+output_ns = [-0.02, 0.62]
 
 [[timing.port]]
 name = ["*"]
@@ -107,7 +107,7 @@ output_ns = [-0.02, 4.5]
 [[timing.port]]
 name = ["phy_wrdata*"]
 modes = ["shift"]
-output_ns = [-0.01, 4.5]
+output_ns = [-0.02, 4.5]
 
 [[timing.port]]
 name = ["evt_*"]
