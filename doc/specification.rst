@@ -471,11 +471,11 @@ them the 30 ps between the mean clock arrivals of the two levels.
 Planned size
 ============
 
-The planned size of each level is the cell count of its final layout as
-recorded at commit 9c95352, which holds the partition of commit ad323fc (its
-whole sign-off, row 18 of *Runs*) and the top of commit d16696c (its sign-off
-checks, row 22). One partition holds 36,289 placed standard cells and the top's
-own logic 44,181, so the block holds 189,337. These counts leave out taps and
+The planned size of each level is the cell count of its final layout, the
+layouts of commit ac4ca54. One partition holds 36,450 placed standard cells
+and the top's own logic 37,704, so the block holds 183,504. At the RTL freeze
+(commit 9c95352) they were 36,289 and 44,181, before the top's clock trunk
+took most of the top's hold buffers away. These counts leave out taps and
 fill, which the tables list apart. The cell limits are the specification's
 limits for each level, which sign-off applies to the synthesized netlist, and
 the planned size does not change them.
@@ -502,22 +502,22 @@ rebuilt logic is counted with the repair cells.
    =======================================================  ===========  =======
    Unit or role                                             Synthesized  Placed
    =======================================================  ===========  =======
-   Line directory (``u_line_dir``)                          9,000        8,703
-   Drain scheduler (``u_drain_sched``)                      7,782        7,419
-   Burst pipeline (``u_burst_pipe``)                        6,403        6,372
-   Sent queue (``u_sent_queue``)                            1,417        1,414
+   Line directory (``u_line_dir``)                          8,972        8,784
+   Drain scheduler (``u_drain_sched``)                      8,093        7,839
+   Burst pipeline (``u_burst_pipe``)                        6,443        6,400
+   Sent queue (``u_sent_queue``)                            1,411        1,398
    Feedthrough (``u_feedthrough``)                          1,232        1,232
-   Line store (``u_line_store``), without SRAMs             283          276
-   Partition's own logic (``wdb_chan``)                     1,300        1,289
-   Hold buffers                                             0            3,118
-   Port buffers                                             0            1,741
-   Clock tree buffers                                       0            326
-   Scan enable tree and scan input delays                   0            307
-   Repair buffers and rebuilt logic                         0            4,092
-   Standard cells                                           27,417       36,289
+   Line store (``u_line_store``), without SRAMs             270          252
+   Partition's own logic (``wdb_chan``), with clock gates   1,299        1,290
+   Hold buffers                                             0            3,363
+   Port buffers                                             0            1,762
+   Clock tree buffers                                       0            350
+   Scan enable tree and scan input delays                   0            333
+   Repair buffers and rebuilt logic                         0            3,447
+   Standard cells                                           27,720       36,450
    SRAMs                                                    9            9
-   Taps                                                     0            2,665
-   Fill                                                     0            163,672
+   Taps                                                     0            2,662
+   Fill                                                     0            163,982
    =======================================================  ===========  =======
 
 .. table:: Planned size of the top's own logic (``opuwo_wdb``)
@@ -525,23 +525,26 @@ rebuilt logic is counted with the repair cells.
    =======================================================  ===========  =======
    Unit or role                                             Synthesized  Placed
    =======================================================  ===========  =======
-   Crossbar (``u_crossbar``)                                10,019       10,013
-   Core configuration and counters (``u_core_cfg``)         4,854        4,817
+   Crossbar (``u_crossbar``)                                10,019       10,017
+   Core configuration and counters (``u_core_cfg``)         4,854        4,812
    Ingress port 0 (``u_ingress0``)                          3,104        3,104
    Ingress port 1 (``u_ingress1``)                          3,104        3,104
-   APB register file (``u_apb_regs``)                       819          818
+   APB register file (``u_apb_regs``)                       819          819
    Reset synchronizers (``u_apb_reset``, ``u_core_reset``)  6            6
    Ties on the far partitions' ``ft_in_*`` pins             1            1,230
    Top's own buffers                                        8            0
-   Hold buffers                                             0            9,828
-   Port buffers                                             0            3,075
-   Clock tree buffers                                       0            470
-   Scan enable tree and scan input delays                   0            314
-   Repair buffers and rebuilt logic                         0            7,402
-   Standard cells                                           21,915       44,181
+   Hold buffers                                             0            3,919
+   Port buffers                                             0            3,076
+   Clock tree and trunk buffers                             0            240
+   Scan enable tree and scan input delays                   0            316
+   Repair buffers and rebuilt logic                         0            7,061
+   Standard cells                                           21,915       37,704
    Taps                                                     0            3,218
-   Fill                                                     0            301,789
+   Fill                                                     0            316,305
    =======================================================  ===========  =======
+
+The partition's synthesized count moved from 27,417 to 27,720 when its port
+budgets changed, because synthesis reads them too.
 
 Floorplan
 =========
@@ -598,7 +601,7 @@ Hold buffers
 
 Every SRAM input needs about 50 ps of hold at every corner (typical view only,
 an estimate). About 650 distinct SRAM input nets at about five buffers each
-give about 3,250 hold buffers a partition, and the final layout has 3,118.
+give about 3,250 hold buffers a partition, and the final layout has 3,363.
 As BUFx2 (0.073 um\ :sup:`2`) they take 237 um\ :sup:`2`. Each pin channel leaves
 rows 5.4 um wide and 58.2 um long (314 um\ :sup:`2`) between the halos, so the
 two channels hold the buffers at 38% of their rows, with room for pin access
@@ -719,9 +722,9 @@ Targets
                                      one cycle, steady state
    Drain throughput                  32 GB/s per channel, a launch   testbench ``test=workload``
                                      each cycle                      (``channel_drain_gbps``)
-   Cells                             36,289 placed standard cells a  ``make counts-placed`` on the
-                                     partition, 44,181 of the top's  final layouts (section Planned
-                                     own, 189,337 in all             size)
+   Cells                             36,450 placed standard cells a  ``make counts-placed`` on the
+                                     partition, 37,704 of the top's  final layouts (section Planned
+                                     own, 183,504 in all             size)
    SLVT share                        at most 28% of cells at each    own script
                                      level
    Partition utilization, channels   52% at the start, channels at   floorplan check
