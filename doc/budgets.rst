@@ -17,17 +17,25 @@ How a budget is built
 For an input, the budget is the latest time after the mean clock edge at which
 the top can deliver the signal to the partition pin. For an output, it is the
 time before the next edge that the top needs from the pin onward, its capturing
-register's setup included. In both cases you take the top's worst path over the
-four placements and add:
+register's setup included. The minimum is the earliest time at which an input
+may arrive, or the time until which an output must hold (a negative minimum
+output delay holds it past the edge).
 
-* the 5% late derate that sign-off applies to every cell and wire,
-* 30 ps for the difference between the mean clock arrival at the top's
-  registers and at the partition's registers, which the top's clock tree must
-  keep at every corner,
-
-then round up to leave some margin. The partition keeps what is left of the
-1000 ps period, less the 30 ps setup uncertainty. The top's own ports have the
-specification's budgets (network 450 ps, PHY output and alert 400 ps,
+The first cut below was derived from the floorplan before any layout, as the
+top's worst path over the four placements with the 5% late derate and 30 ps
+for the difference of the two levels' mean clock arrivals. The budgets now in
+the constraints come from flat timing of two top layouts built from the same
+partition with different placement settings (placement density 0.6 and 0.5).
+Each port is to keep at least 20 ps under its budget, in both directions, in
+every placement of both layouts. Every port of the func mode does, and the
+scan inputs of the shift mode do not yet. The 20 ps is the margin for the spread between top
+layouts, which had moved single ports by up to 45 ps from one top layout to
+the next (the flat timing record of the partition budgets). Where the
+partition's own path leaves a register with room to spare, the top gets the
+margin: the events left their registers with over 230 ps to spare in the
+partition of commit 240ddfb and get 20 ps more, and the outputs that the top's short paths need held (events, offer and
+write bus) are held past the edge by the partition. The top's own ports have
+the specification's budgets (network 450 ps, PHY output and alert 400 ps,
 command-scheduler link 500 ps), and a partition port that faces a top port
 inherits that budget plus the top's port buffer.
 
@@ -89,97 +97,99 @@ the near partition, which is a hard block.
 Functional mode budgets
 =======================
 
-.. table:: Budgets of ``wdb_chan`` in the func mode (ps, max; every min is 0 but ``ft_out_*``)
+.. table:: Budgets of ``wdb_chan`` in the func mode (ps), with the least margin of each port group in flat timing of the two top layouts and the partition's own setup slack at SS
 
-   =====================================  =====  =============================================  ===========  ======  ========
-   Ports                                  Dir    Top's worst path                               With derate  Budget  Left in
-                                                                                                and skew             partition
-   =====================================  =====  =============================================  ===========  ======  ========
-   ``rst_n``                              in     spine register, 3 buffers, 249 um: 308;        431          450     370
-                                                 flat: 431
-   ``cfg_*``                              in     as ``rst_n``; routed: 369                      369          550     420
-   ``in_*``, ``ft_in_*`` (near)           in     crossbar register, buffer, 140 um: 176         215          600     370
-   ``in_*`` (far)                         in     near ``ft_out_*`` at 470, 15 um: 472           502          600     370
-   ``ft_out_*``                           out    15 um to the far ``in_*``                      502          500     470
-   ``evt_*``                              out    2 buffers, 244 um: 189, event register: 63;    515          540     420
-                                                 routed: 418; flat: 515
-   ``in_credit``                          out    2 buffers, 244 um: 189, credit sum: 148;       672          750     220
-                                                 routed: 672
-   ``cs_offer_ready``                     in     top's 500, port buffer and 20 um: 48           580          600     370
-   ``cs_launch_*``                        in     as ``cs_offer_ready``; routed: 647             647          700     270
-   ``cs_offer_valid``, ``cs_offer``       out    top's 500, port buffer and 20 um: 56;          725          750     215
-                                                 routed: 642; flat: 725
-   ``phy_alert``                          in     top's 400, port buffer: 48; routed: 537        537          600     370
-   ``phy_wrdata*``                        out    top's 400, port buffer: 56; flat: 596          596          620     340
-   =====================================  =====  =============================================  ===========  ======  ========
+   =====================================  =====  ===========  ==============  ==============  =========
+   Ports                                  Dir    Budget       Setup margin    Hold margin     Partition
+                                                 (min, max)   (first/second)  (first/second)  slack
+   =====================================  =====  ===========  ==============  ==============  =========
+   ``rst_n``                              in     0, 450       62.8 / 94.9     63.5 / 64.6     87.0
+   ``cfg_*``                              in     0, 620       154.7 / 47.0    28.5 / 29.3     113.7
+   ``in_*``, ``ft_in_*``                  in     0, 600       313.3 / 293.7   30.7 / 33.0     14.5
+   ``ft_out_*``                           out    -30, 500     183.2 / 183.2   61.6 / 59.6     121.6
+   ``evt_*``                              out    -30, 560     149.0 / 169.2   61.8 / 40.5     127.6
+   ``in_credit``                          out    0, 790       71.4 / 131.1    39.1 / 31.1     21.1
+   ``cs_offer_ready``                     in     -30, 615     68.4 / 68.2     30.1 / 30.4     17.8
+   ``cs_launch_*``                        in     -30, 700     156.2 / 155.8   28.6 / 28.7     16.9
+   ``cs_offer_valid``, ``cs_offer``       out    -20, 750     153.1 / 156.1   28.1 / 27.9     28.3
+   ``phy_alert``                          in     -30, 600     157.4 / 156.9   28.4 / 28.5     74.3
+   ``phy_wrdata*``                        out    -20, 620     135.6 / 139.0   34.0 / 33.8     95.6
+   =====================================  =====  ===========  ==============  ==============  =========
 
-The derate applies to the top's own delay, not to the budget of a top port.
-For the far ``in_*``, the near partition's ``ft_out_*`` budget of 500 ps means
-that the near partition drives the pin by 1000 - 500 - 30 = 470 ps after its
-mean clock edge. The channel wire adds about 1 ps, and the far partition's
-clock may come up to 30 ps earlier, so the data is at the far pin by 502 ps,
-within its 600.
+The margins are the least over the ports of each group, the four placements
+and SS and FF in both modes, from ``make flat-timing`` (``FLAT_MARGIN`` = 20)
+on the top of commit ac4ca54 (first, density 0.6) and the same top placed at
+density 0.5 in a build folder of its own (second). The partition's slack is
+the worst setup slack of a path through a port of the group in the partition
+alone at SS, on the partition of the same commit. Every functional port keeps
+its 20 ps in both layouts. The scan ports of the shift mode do not (section
+Shift mode budgets).
 
-The first budgets were derived before any layout. Flat timing of the first
-routed top (the flat timing run record) found twelve ports over them, most by
-hold cells that the top's repair put on the link and PHY wires and by the
-credit sum, a chain of full adders. Where the partition's side of such a port
-is only a register and a buffer, the budget now gives the top what the routed
-top needed, with some margin: ``cfg_*``, ``evt_*``, ``in_credit``,
-``cs_launch_*``, ``cs_offer*`` and ``phy_alert``. ``rst_n`` and
-``cs_offer_ready`` feed logic inside the partition and keep their budgets.
+Seven groups changed from the budgets before. A far partition's
+``cfg_timeout`` took 602 ps in one layout, because the top's repair sizes its
+long buffered wire for the view's slack, not for the budget, so the
+configuration gets 620 ps, which the partition's registers right behind the
+pins afford. ``cs_offer_ready`` was 8.7 ps short in one layout and gets
+615 ps, and ``in_credit`` kept 13 ps in another and gets 790 ps. The events,
+whose counters sit right behind the spine's edge, needed up to 22 ps of hold
+past the partition's mean edge at SS, where the spine's registers were
+clocked up to 16 ps after the partitions'. They are held 30 ps past the edge,
+and the offer and the write bus, which reach the top's ports through one port
+buffer, 20 ps. The link and alert inputs may come 30 ps early (section Hold).
 
-Flat timing of the second routed top, on the partition with its own SRAM
-grid, found eight ports over these budgets by 22 to 76 ps in the func mode,
-again by the top's hold cells on the PHY and link wires and by the long
-reset and event wires of the far partitions, and ``scan_out`` over its shift
-budget by 290 ps. Each of them now has the flat figure in the table above
-with about 20 ps of margin, and the partition keeps 215 ps or more on each.
-
-The tightest budgets are those of the command-scheduler link (20 ps of margin
-in on ``cs_offer_ready``), because the link's outside budget takes half the
-period. Should the top
-use a port order that does not follow the mirrored pin order, the lateral wire
-would cost about 40 ps and break them.
+The tightest budgets are those of the command-scheduler link, because the
+link's outside budget takes half the period. Should the top use a port order
+that does not follow the mirrored pin order, the lateral wire would cost about
+40 ps and break them.
 
 Hold
 ====
 
-Every minimum is 0 but those of the link inputs, the alert and the
-feedthrough, so the top must deliver no other input before the partition's
-mean clock edge and the partition must change no output before it.
-``cs_offer_ready``, ``cs_launch_*`` and ``phy_alert`` have a minimum input
-delay of -20 ps in both modes, because flat timing found the near partitions'
-registers up to 12.5 ps later than the top's at FF and 17 ps later at SS, and
-these ports' paths from the top's registers are short. The other exception is ``ft_out_*``, whose minimum output delay is -30 ps: no bit may
-change until 30 ps after the near partition's mean clock edge. A far partition
-whose clock comes up to 30 ps later than the near one's then still holds its
-``in_*`` registers. The flop's own clock-to-output delay at FF (42 ps) covers
-this without hold buffers.
+Every minimum not named above is 0, so the top must deliver no other input
+before the partition's mean clock edge and the partition must change no other
+output before it. ``cs_offer_ready``, ``cs_launch_*`` and ``phy_alert`` have a
+minimum input delay of -30 ps in both modes, because the far partitions'
+registers can be clocked up to 25 ps after the top's at FF and these ports'
+paths from the top's ports are short. At -20 ps a far partition's
+``cs_offer_ready`` kept only 17.4 ps in flat timing of the shift mode. ``ft_out_*`` must not change until 30 ps
+after the near partition's mean clock edge, so that a far partition whose
+clock comes up to 30 ps later still holds its ``in_*`` registers. The flop's
+own clock-to-output delay at FF (42 ps) covers this without hold buffers.
 
 Shift mode budgets
 ==================
 
 The top gives every port 4 ns of the 10 ns shift period. The worst top path to
-or from a far partition is that of the configuration inputs with a port buffer
-in place of the register (237 ps, 279 ps with derate and skew) or that of the
-events with an output port buffer at the end (245 ps, 287 ps). Every port of
-the partition therefore gets 4.5 ns in the shift mode, with a minimum of 0
-(``ft_out_*`` keeps its -30 ps, and the link inputs and the alert their
--20 ps). ``scan_in`` gets 4.55 ns and ``scan_out`` 4.85 ns, because a far
-partition's chain ends cross the near partition to the scan ports beside the
-spine, which took 790 ps in flat timing of the second routed top, and the
-chain starts 20 ps more than 4.5 ns in the third.
+or from a far partition at the first cut is that of the configuration inputs
+with a port buffer in place of the register (237 ps, 279 ps with derate and
+skew) or that of the events with an output port buffer at the end (245 ps,
+287 ps). Every port of the partition therefore gets 4.5 ns in the shift mode,
+with a minimum of 0 (``ft_out_*`` and the events keep -30 ps, the offer and
+the write bus -20, and the link inputs and the alert -30 ps). ``scan_in`` gets
+4.55 ns and ``scan_out`` 4.85 ns, because a far partition's chain ends cross
+the near partition to the scan ports beside the spine.
+
+``scan_out`` keeps 363.8 ps of setup and 36.7 ps of hold in both layouts,
+since the top keeps the buffers on its paths as placement left them.
+``scan_in`` does not keep its 20 ps: 17.7 ps of hold into a near partition in
+the first layout, and 30.9 ps over its setup budget into a far partition in
+the second. The functional constraints hold ``scan_in`` at 0, so the top's
+timing repair takes the buffers on its long wires for cells with slack to
+spare and shrinks them (two HB1xp67 with 187 and 343 ps of slew on the second
+layout's ``scan_in[30]``). The fix is to keep those buffers as for
+``scan_out``, and to let ``scan_in`` come 10 ps early. It was not made in this
+round and is listed among the open items.
 
 Conditions on the top
 =====================
 
 The budgets hold only if the top keeps to these conditions. Flat timing across
-both levels checks all of them.
+both levels checks the first and, through the budgets, the rest.
 
 * The mean clock arrival at the top's registers and at each partition's
-  registers differ by at most 30 ps at every corner, and so do the means of the
-  near and far partition on each side.
+  registers differ by at most 30 ps at every corner. The top's clock trunk
+  (*Floorplan*, section Clock trees) kept them within 5.6 ps at SS and 21.5 ps
+  at FF in the first layout, and within 5.4 and 19.3 ps in the second.
 * Each fly-over signal has a repeater in the channel at the far partition's
   inner edge and one at the spine's edge.
 * Every ``csC_`` and ``phyC_`` port lies within 20 um of its partition pin, so

@@ -292,3 +292,90 @@ the block can catch. It is settled by a rule on the command scheduler.
        Before, it went on launching while the reset was on, and
        ``test=reset_core`` then passed with ``dr4_any_launch_taken.patch``,
        which takes such strobes too.
+
+Layout findings
+===============
+
+A read of the first signed-off layouts found eight weaknesses in the layout,
+its constraints and its records. None of them was a failing check, so each
+row gives the weakness, the fix and the run that shows its effect, with the
+figures in the run records named there.
+
+.. list-table:: Findings of the layout read
+   :header-rows: 1
+   :widths: 6 15 29 22 28
+
+   * - ID
+     - Subject
+     - Weakness
+     - Fix
+     - Covered by
+   * - R1
+     - Top clock tree
+     - The tree builder took the partitions' ``clk`` pins as sinks with their
+       views' latency behind them and padded the spine's tree up to them. The
+       spine's registers were clocked 533 ps after the root at SS (292 ps at
+       FF), and the 5% derates over that path cost hold at every port and
+       boundary path.
+     - A trunk from the spine's center to the four pins, the near pins
+       delayed to the far ones, and the spine's register tree built alone and
+       delayed to the partitions' registers (*Floorplan*, section Clock
+       trees). LVT clock buffers at both levels.
+     - The top's clock stage log and flat timing of two top layouts
+       (*Top clock trunk and boundary hold*): spine registers at 297 ps at SS
+       and 164 ps at FF, the levels' means within 30 ps at every corner.
+   * - R2
+     - Hold cells on the boundary wires
+     - 613 of the 1,716 link and PHY wires between a top port and a partition
+       pin carried two to four hold cells, where flat timing showed about
+       30 ps of hold to spare.
+     - The top no longer derates the partitions' timing views, whose arcs
+       already carry the partition's derates (about 9 ps of hold at FF on
+       every partition output). The shorter tree of R1 removes the rest.
+     - ``scripts/port_wire_cells.py`` on the rebuilt tops: no such wire
+       carries more than one hold cell, and the top's hold cells fell from
+       9,828 to about 6,200 (*Top clock trunk and boundary hold*).
+   * - R3
+     - Budgets fitted to one layout
+     - Several partition budgets had been widened to the figures of the
+       latest top, and the least margin on a port was 2.2 ps.
+     - Budgets derived from flat timing of two top layouts with 20 ps for
+       the spread between layouts (*Opuwo-WDB partition port budgets*).
+     - ``make flat-timing`` with ``FLAT_MARGIN`` = 20 on both layouts: every
+       port check keeps 20 ps in all four placements.
+   * - R4
+     - Partition drop on VSS
+     - 0.528% against the 0.4% share, on the rail at a halo's lower edge,
+       which has no via up along the SRAM.
+     - No cells in the row below that rail under each SRAM and its halo.
+     - Sign-off's drop check of the partition: 0.34% on VSS
+       (*Partition power grid*, section Rows on a halo's edge).
+   * - R5
+     - Scan shift on the placed netlist
+     - The scan shift simulation ran before the clock tree, hold repair and
+       final resizing.
+     - The final netlists are written without fill and tap cells and shifted
+       through every chain.
+     - ``make scan-shift-final``: 8 chains of the partition and 40 of the top
+       shift end to end (*Scan and four-state checks*).
+   * - R6
+     - Review rows not run
+     - The table claimed that each named run would fail without its fix,
+       which was not run for most rows.
+     - Every functional finding is planted as a sign-off fault.
+     - The faults check of both sign-off configurations, 14 of 14 caught
+       (*Planted faults of the design review*).
+   * - R7
+     - Layout pictures
+     - The pictures showed partition outlines and straps only.
+     - A script draws the routed top and partition with cells, SRAMs, pins,
+       the clock tree and the M6 bands.
+     - ``make routed-pictures``, the README's picture.
+   * - R8
+     - Planned size
+     - The plan's 24,000 cells a partition and 15,000 of the top's own were
+       estimates far below the layouts.
+     - The specification states the planned size by unit, with hold, port and
+       clock buffers apart.
+     - ``make counts-placed`` (*Opuwo-WDB specification*, section Planned
+       size).

@@ -25,40 +25,37 @@ stated in ``tools/README.rst``.
 Partition
 =========
 
-The partition's height is fixed in its settings and its width follows from the
-synthesized netlist, so that the cells and the nine SRAMs fill 52% of the core
-at the start. The cell area is counted with every flop already a scan flop
-(SDFHx1, 0.365 um2 against 0.292 um2 for DFFHQNx1), because the swap comes
-right after the floorplan.
+The partition's outline is fixed in its settings (``core_rows`` and
+``core_sites``) at 126.792 x 105.840 um, as it stood at the RTL freeze, and the
+specification's limits hold its area. It was sized from the synthesized
+netlist so that the cells and the nine SRAMs fill 52% of the core at the
+start, with every flop counted as a scan flop (SDFHx1, 0.365 um2 against
+0.292 um2 for DFFHQNx1), because the swap comes right after the floorplan.
+The floorplan stage prints the starting utilization of each new netlist in
+the fixed outline (51.9% for the frozen RTL).
 
-.. table:: Partition sizes from the synthesis with LINES = 48
+.. table:: Partition sizes at the RTL freeze
 
    ================================  =================  ===========================================
    Quantity                          Value              Source
    ================================  =================  ===========================================
-   Standard cells after the swap     4,379 um2          25,382 cells, 6,675 of them flops
    Nine SRAMs                        2,107 um2          8.36 x 28 um each
-   Core at 52%                       12,474 um2         (4,379 + 2,107) / 0.52
    Core height                       103.68 um          384 rows of 0.27 um
-   Core width                        120.312 um         2,228 sites of 0.054 um
-   Die                               122.472 x 105.84   1.08 um from core to die on every side
-   Utilization at the start          52.6%              taps included
+   Core width                        124.632 um         2,308 sites of 0.054 um
+   Die                               126.792 x 105.84   1.08 um from core to die on every side
    ================================  =================  ===========================================
 
-The height is chosen so that the top comes out at about 5:1. With a die of
+The height was chosen so that the top comes out at about 5:1. With a die of
 width ``W`` and height ``H``, a spine of 75 um, two channels of 11 um, core
 margins of 1.3 um and strips of 4 and 8 um, the top is ``4 W + 100`` by
-``H + 12``. Setting that ratio to 5 with ``W H`` fixed by the area above gives
-``H`` near 106 um and ``W`` near 122 um, so the core has 384 rows. The site
-count is rounded up to 4 modulo 8, which makes the die width an odd multiple of
-half the M5 pitch (24 nm). Every copy, mirrored or not, can then start on the
-0.432 um grid with its north and south pins on the top's M5 tracks.
+``H + 12``. Setting that ratio to 5 with ``W H`` fixed by the area gives
+``H`` near 106 um, so the core has 384 rows. The site count is 4 modulo 8,
+which makes the die width an odd multiple of half the M5 pitch (24 nm). Every
+copy, mirrored or not, can then start on the 0.432 um grid with its north and
+south pins on the top's M5 tracks.
 
-If you change ``LINES`` or the synthesis settings, the width follows on the
-next run. Derive ``core_rows`` in ``flow/wdb_chan/setup.tcl`` again as above
-when the area moves the top away from 5:1, because the M6 bands and the top's
-budgets follow the height. The first synthesis with LINES = 64 gave 6,152 um2
-of cells, and 432 rows then made a die of 138.9 x 118.8 um.
+A change of ``LINES`` or of the synthesis settings no longer moves the
+outline. The floorplan check (``make chan-place-check``) holds the die to it.
 
 SRAMs
 -----
@@ -94,6 +91,14 @@ long (314 um2) for the four SRAMs that face it. Every SRAM input needs about
 nets. About 3,250 BUFx2 (0.073 um2) take 237 um2, which the two channels hold
 at 38% of their rows. A soft blockage keeps global placement out of the
 channels, so the room stays free for hold repair.
+
+The SRAM grid keeps the core's M5 straps out of the halos, so a rail that lies
+exactly on a halo's edge has no via up along the SRAM. That is the rail at
+y = 31.32 um under the lower row, and a cell in the row below it drew its
+current along the thin rail from beyond the SRAM's ends (0.53% of drop on VSS
+at a leaf clock buffer). A placement blockage keeps that row free of cells
+under each SRAM and its halo, and its two taps there are removed, which leaves
+every cell of the row within 25 um of a tap.
 
 Reserved M6 bands
 -----------------
@@ -290,10 +295,12 @@ two cells add about 140 ps at SS and 70 ps at FF, against a 4.5 ns budget.
 Clock trees
 ===========
 
-Both levels build their trees with the tree builder on the placed design. Clock
-wires are estimated on M5, where most of the tree is routed, and the skew of
-each tree is held to 30 ps, so that the registers on port paths stay near the
-mean clock arrival that the port budgets count from.
+Both levels build their register trees with the tree builder on the placed
+design, from LVT buffers (BUFx4f, BUFx8 and BUFx12f, with a BUFx12f root), with
+the skew of each tree held to 30 ps so that the registers on port paths stay
+near the mean clock arrival that the port budgets count from. Clock wires are
+estimated on M5, where most of each tree is routed. With LVT buffers the
+partition's mean latency at SS is 174 ps, against 223 ps with RVT ones.
 
 In the partition the nine SRAMs' ``wclk`` and ``rclk`` pins are taken off the
 clock net before the tree is built. The tree builder would otherwise put them
@@ -302,16 +309,54 @@ would then pad every SRAM input. Once the tree stands, each SRAM clock pin is
 joined to the nearest leaf net of the register tree that reaches ``clk``
 through buffers alone, one pin to a leaf.
 
-The top's tree drives the four partitions' ``clk`` pins as sinks whose timing
-views give their insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``). The tree builder balances each pin against the
-latest register in the view, which leaves the partition's registers on
-average before the top's. The stage therefore measures, at SS, the top's mean
-clock arrival against each pin's arrival plus the partition's mean latency,
-which the partition's view stage writes beside its views, and puts BUFx4f
-clock buffers in front of the pin, one at a time, until the gap is under half
-a buffer's delay (10 ps). It prints the comparison at SS and FF before and
-after. The budgets allow the two means to differ by 30 ps at every corner.
+The top's clock has two parts, both planned from the floorplan.
+
+* A trunk to the partitions. The four ``clk`` pins face the spine at the
+  height of the middle M6 band (y = 55.2 um). A root buffer at the spine's
+  center at that height takes ``clk`` from its port on the north edge and
+  drives four BUFx12f at the spine's edges, one a pin. The near partitions'
+  buffers reach their pins over a few um, the far partitions' over 140 um in
+  the middle M6 band across the near partition, where no buffer can stand.
+* The spine's own register trees, which the tree builder builds from the
+  ``clk`` port with the four partition pins taken off the net.
+
+The far pins' wire delays their clock by about 15 ps more than the near pins'
+at every corner, because a wire's delay hardly changes with the corner and a
+buffer's does. The stage therefore puts BUFx4f delay buffers in front of each
+near pin until its mean gap to the far pins over SS and FF is under half a
+buffer's delay (10 ps), which splits the rest between the corners. It then
+compares the spine's mean register arrival with the partitions' registers
+(the pins' arrival plus the partition's mean latency inside, which the
+partition's view stage writes beside its views) and puts delay buffers in
+front of the earlier of the two, the register tree's root or the trunk's root,
+while they make the worst gap over both corners and all four partitions
+smaller. It prints the comparison at SS and FF before and after. Because the
+far partitions' wires do not speed up at FF as the cells do, the far
+partitions stay about 24 ps after the spine at FF when the two agree at SS.
+The trunk's nets are estimated on M6 for this balance, because the estimate
+takes them for average signal wires, whose resistance is almost three times
+M6's (65 ps on a far wire of 28). The budgets allow the two levels' means to
+differ by 30 ps at every corner.
+
+.. table:: Clock arrival after the top's clock stage, layouts of commits 9c95352 and ac4ca54 (ps)
+
+   ====================================  ===============  ===============
+   Figure                                Before (SS, FF)  After (SS, FF)
+   ====================================  ===============  ===============
+   Spine's registers, mean               533.3, 292.4     304.7, 167.4
+   Partition pins                        315 to 319,      126.2 to 129.9,
+                                         169 to 176       68.6 to 83.2
+   Partition registers, mean inside      222.9, 126.4     178.1, 108.2
+   Spine against partitions              -8.3 to -4.2,    -3.3 to +0.4,
+                                         -10.0 to -2.5    -24.0 to -9.4
+   Delay buffers, near pins and spine    4 a pin          1 a near pin,
+                                                          5 at the spine
+   ====================================  ===============  ===============
+
+A positive gap means that the partition's registers are clocked first. The
+figures are the clock stage's own, on placement estimates. Flat timing of the
+routed layouts reads the means within 5.6 ps at SS and 21.5 ps at FF
+(*Opuwo-WDB partition port budgets*, section Conditions on the top).
 
 The port budgets count from the mean clock arrival at the registers, which the
 constraints take when they are read. Every stage after the tree therefore
@@ -453,67 +498,42 @@ Results
    soft blockages over the pin channels.
 
 The figures below are the flow's own, at SS with 5% derate and 30 ps of setup
-uncertainty for setup and at FF for hold. They rest on the typical-only SRAM
-view and, at the top, on the partition's timing views, so they are estimates.
-Placement and clock-tree figures use estimated wires, the final ones extracted
-parasitics.
+uncertainty for setup and at FF for hold, on the layouts of commit ac4ca54.
+They rest on the typical-only SRAM view and, at the top, on the partition's
+timing views, so they are estimates. Placement and clock-tree figures use
+estimated wires, the global route's figures its own wires, and the final ones
+extracted parasitics. The top's cells are its own, without the partitions.
 
-.. table:: ``wdb_chan`` (LINES = 48, four threads)
+.. table:: ``wdb_chan`` (LINES = 48)
 
-   ==========  =========  =========  ========  ============  ============  =====  ===========
-   Stage       Setup WNS  Setup TNS  Hold WNS  Std. cells    Hold buffers  SLVT   Utilization
-   ==========  =========  =========  ========  ============  ============  =====  ===========
-   3_place     +47.0 ps   0          ideal     29,481        705           9.9%   55%
-   4_cts       +19.5 ps   0          +10.0 ps  31,113        2,338         5.6%   57%
-   5_1_grt     +0.3 ps    0          +10.6 ps  32,770        3,540         8.5%   58%
-   6_final     +10.8 ps   0          +12.2 ps  33,506        4,288         8.2%   58%
-   ==========  =========  =========  ========  ============  ============  =====  ===========
+   ==========  =========  ========  ============  ============  =====  ===========
+   Stage       Setup WNS  Hold WNS  Std. cells    Hold buffers  SLVT   Utilization
+   ==========  =========  ========  ============  ============  =====  ===========
+   3_place     +43.2 ps   ideal     32,122        16            19.0%  55%
+   4_cts       +6.2 ps    +10.0 ps  33,742        1,276         15.1%  57%
+   5_1_grt     -108.4 ps  +9.0 ps   35,671        2,594         20.9%  58%
+   6_final     +12.1 ps   +7.2 ps   36,450        3,363         20.4%  58%
+   ==========  =========  ========  ============  ============  =====  ===========
 
-The partition's tree has 236 to 262 ps of latency and 26 ps of skew at SS.
-The global route cleared all overflow on real tracks (326 gcell edges stay
-over the 25% reserve, all with free tracks), with M6 the fullest layer at 71%.
-The detailed route left no violation, and no signal wire or via lies above M6
-or on M6 inside a band. The standard cells include 1,730 port buffers. The
-worst setup path at the end runs from ``ft_in_data[482]`` to the feedthrough
-register. Sign-off passes slack and electrical limits on this layout. Its
-clock check fails at SS, where 51 port registers are clocked up to 55 ps after
-the mean (the limit is 50 ps), and at TT, where three register clock pins see
-61.5 ps of slew (the limit is 60 ps).
+The global route's estimate misses setup by 108 ps on the partition's port
+paths, and the routed repair closes it. The detailed route leaves no
+violation, and no signal wire or via lies above M6 or on M6 inside a band.
 
 .. table:: ``opuwo_wdb`` on the routed partition's views
 
-   ==========  =========  =========  ========  ============  ============  =====  ===========
-   Stage       Setup WNS  Setup TNS  Hold WNS  Std. cells    Hold buffers  SLVT   Utilization
-   ==========  =========  =========  ========  ============  ============  =====  ===========
-   3_place     +161.0 ps  0          ideal     28,762        703           0%     82%
-   4_cts       +35.4 ps   0          +10.0 ps  33,019        4,774         0%     83%
-   5_1_grt     +57.3 ps   0          +10.6 ps  43,437        11,230        1.7%   84%
-   6_final     +49.6 ps   0          +11.7 ps  45,577        13,371        1.6%   84%
-   ==========  =========  =========  ========  ============  ============  =====  ===========
+   ==========  =========  ========  ============  ============  =====  ===========
+   Stage       Setup WNS  Hold WNS  Std. cells    Hold buffers  SLVT   Utilization
+   ==========  =========  ========  ============  ============  =====  ===========
+   3_place     +161.7 ps  ideal     29,834        0             0.1%   83%
+   4_cts       +83.4 ps   -34.4 ps  30,843        1,995         0.0%   83%
+   5_1_grt     +76.6 ps   +10.6 ps  37,704        3,919         2.2%   84%
+   6_final     +85.5 ps   +10.4 ps  37,704        3,919         2.2%   84%
+   ==========  =========  ========  ============  ============  =====  ===========
 
-The top's utilization counts the four partitions. Its global route began with
-1,607 tracks of overflow and ended with 14 gcell edges over the reserve, all
-with free tracks. Its worst setup path at the end runs from ``nw1_data[460]``
-into ``u_ingress1``. Sign-off passes its slack and electrical limits, timed on
-the partition's views. Most of its hold buffers sit on the network inputs and on
-the crossbar's paths into the partitions: the top's registers see the clock
-about 530 ps after the root at SS, and the 5% derate on that path against the
-mean-arrival reference of the port budgets costs about 55 ps of hold at every
-such input.
-
-.. table:: Clock arrival at SS and FF after the top's tree
-
-   ====================================  ==============  ==============
-   Figure                                SS              FF
-   ====================================  ==============  ==============
-   Top's registers, mean                 533.3 ps        292.4 ps
-   Partition pins                        315 to 319 ps   169 to 176 ps
-   Partition registers, mean inside      222.9 ps        126.4 ps
-   Partition against the top             -8.3 to -4.2    -10.0 to -2.5
-   Same, before the delay buffers        +86 to +90      +37 to +45
-   ====================================  ==============  ==============
-
-The gap is the top's mean less the partition's (pin and inside), so a
-positive gap means that the partition's registers are clocked first. Four
-BUFx4f in front of each ``clk`` pin took it up. The partition's mean latency
-at each corner is written beside its views (``wdb_chan_<corner>.clock``).
+The top's utilization counts the four partitions. Its clock stage leaves hold
+misses that the global-route stage repairs. About half of its hold buffers sit
+on the network inputs (2,002 of 3,919), the rest on register paths, the
+crossbar's paths into the partitions among them, and none on the link and PHY
+wires between its ports and the partitions' pins
+(*Top clock trunk and boundary hold*). The clock arrivals at both levels are
+in section Clock trees.

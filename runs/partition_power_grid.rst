@@ -73,3 +73,46 @@ rails in the SRAMs' halo have no via up along each SRAM (PDN-0257), because
 the SRAM grid keeps the core's straps out of the halo. The drop analysis
 includes those rails. Current density is not judged by sign-off and was not
 checked.
+
+Rows on a halo's edge
+=====================
+
+The whole sign-off of the partition of commit ad323fc still missed the share
+on VSS:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 0.528 % (at most 0.4), 3.70 mV at clkbuf_leaf_5__07256_ (63.99, 31.32)
+
+The worst points of its drop map all lay on one rail, at y = 31.32 um under
+the enable SRAM (x = 60.93 to 69.29 um), which is exactly the lower edge of
+that SRAM's halo. The SRAM grid keeps the core's M5 straps out of the halos,
+so that rail had no via up along the SRAM, and the cells in the row below it
+drew their VSS current along the 18 nm rail from beyond the SRAM's ends. The
+same holds under every SRAM of the lower row. Under the upper row that row
+lies inside the lower SRAMs' halo already, and the upper row's top halo edge
+falls between rails.
+
+The floorplan now puts a placement blockage over the row below each halo edge
+that coincides with a rail, under the SRAM and its halo, and removes the two
+taps that stood there (commit 8dc5221). The partition of commit 240ddfb, which
+also has the LVT clock tree, was judged with ``signoff run
+signoff/wdb_chan.toml --only ir,placement,slack,clocks,electrical``.
+
+.. table:: Worst points of the partition's drop map (static, sign-off's engine)
+
+   ======  =================================================  ===================================================
+   Rail    Before (commit ad323fc)                            After (commit 240ddfb)
+   ======  =================================================  ===================================================
+   VSS     0.528%, clkbuf_leaf_5__07256_ (63.99, 31.32),      0.34%, clkbuf_leaf_31_clk (81.05, 90.18), in the
+           then wr_data_n_q[178] (65.15, 31.32),              logic east of the SRAMs
+           wr_be_n_q[63] (62.80, 31.32), hold12193 (65.99,
+           31.32), all on the rail under the enable SRAM
+   VDD     0.34%, the upper row's SRAMs at y = 76.56           0.35%, clkbuf_leaf_31_clk (81.05, 89.91)
+   ======  =================================================  ===================================================
+
+Both rails now pass the 0.4% share, and the pending row for the partition's
+drop was removed. The blockage costs about 14 um\ :sup:`2` of rows (one row of
+10.5 um under each SRAM of the lower row). The figures of the final layout are in its whole
+sign-off record.
