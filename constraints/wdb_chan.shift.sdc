@@ -21,10 +21,16 @@ set_output_delay {*}$outside -min 0 [delete_from_list [all_outputs] [get_ports f
 set_output_delay {*}$outside -max 4500 [all_outputs]
 
 # Let the link and alert inputs come 30 ps early
-# As in the func mode. scan_in gets 4.55 ns for the far partitions' chain
-# starts, which cross the near partition from the scan ports beside the spine.
+# As in the func mode.
 set_input_delay {*}$outside -min -30 [get_ports {cs_offer_ready cs_launch_* phy_alert}]
-set_input_delay {*}$outside -max 4550 [get_ports scan_in]
+
+# Give scan_in 5 ns and let it come 10 ps early
+# The far partitions' chain starts cross the near partition from the scan
+# ports beside the spine, on wires that the top's functional repair does not
+# time, and a near partition's chain starts are right by the ports. Each
+# scan_in has a delay line to its first flop, so the partition affords both.
+set_input_delay {*}$outside -min -10 [get_ports scan_in]
+set_input_delay {*}$outside -max 5000 [get_ports scan_in]
 
 # Give scan_out 4.85 ns
 # The far partitions' chain ends cross the near partition the same way.
