@@ -47,6 +47,12 @@ spacing are not enough for the SRAMs' power density, as *Opuwo-WDB
 specification*, section Power, shows. You must provide this feed or tell the
 block owners which feed you provide, so that the drop can be checked again.
 
+Of the 2.5% of static drop that each rail may lose to the block, the block
+takes 0.4% inside a partition and 2.1% across the top's grid. Sign-off fed
+the top at pad-width points 48 um apart (``make power-sources``) and read
+1.63% on the layouts of the RTL freeze. Every drop figure rests on the SRAM's
+typical-only view and an assumed 2.5 mW a macro, so it is an estimate.
+
 Clocks and resets
 =================
 
@@ -207,10 +213,11 @@ frozen layouts, name their folders and an output folder of your own:
 
 .. code-block:: sh
 
-   make handoff -j2 FLOW_THREADS=2 HANDOFF_CHAN_DIR=build/ref/wdb_chan \
-       HANDOFF_TOP_DIR=build/ref/opuwo_wdb HANDOFF_DIR=build/handoff_ref
+   make handoff -j2 FLOW_THREADS=2 HANDOFF_CHAN_DIR=saved/wdb_chan \
+       HANDOFF_TOP_DIR=saved/opuwo_wdb HANDOFF_DIR=saved/handoff
 
-On frozen layouts the run takes about two and a half minutes on four threads. The
+On the final layouts the run takes about three and a half minutes on four
+threads. The
 sessions' logs are kept in ``logs`` beside the two folders.
 
 .. table:: Files of each folder, with ``D`` for ``opuwo_wdb`` or ``wdb_chan`` and ``C`` for ``slow``, ``typical`` or ``fast``
@@ -278,19 +285,23 @@ partitions' own derates. The shift files use OpenSTA's ``delete_from_list``.
 The table gives the latency that the budgets assume, counted from the clock
 edge at the driving cell that the constraints put in front of the clock port.
 It is the same in both modes. The figures are those that the clock sessions
-print for the layouts in ``build/ref/wdb_chan`` and ``build/ref/opuwo_wdb``,
-the final layouts of commit 9c95352. Each delivered SDC repeats them for its
-own layouts.
+print for the final layouts of commit 277f67a (``make handoff``). Each
+delivered SDC repeats them for its own layouts.
 
 .. table:: Clock latency to the registers' mean, with the reference register's in parentheses (ps)
 
    =============  ============  =============  =============  =============  ==================================================
    Level          Clock         SS             TT             FF             Reference register
    =============  ============  =============  =============  =============  ==================================================
-   ``wdb_chan``   ``clk``       258.2 (258.3)  180.7 (181.1)  138.1 (138.1)  ``u_burst_pipe.phy_wrdata[4]$_DFF_P_``
-   ``opuwo_wdb``  ``clk``       495.2 (495.0)  353.1 (353.3)  272.6 (272.8)  ``u_core_cfg.count_low_q[5]$_SDFFE_PP0P_``
-   ``opuwo_wdb``  ``apb_pclk``  120.5 (120.6)  84.1 (84.1)    63.7 (63.7)    ``u_apb_regs.timeout_q[18]$_SDFFE_PP0P_``
+   ``wdb_chan``   ``clk``       201.3 (201.3)  146.4 (145.9)  117.1 (117.1)  ``u_burst_pipe.read_data_q[153]$_DFF_P_``
+   ``opuwo_wdb``  ``clk``       301.9 (301.9)  214.9 (214.8)  165.4 (165.4)  ``u_ingress1.head_data_q[224]$_DFF_P_``
+   ``opuwo_wdb``  ``apb_pclk``  79.5 (79.5)    57.7 (57.7)    46.1 (46.0)    ``u_apb_regs.window_q[16]$_SDFFE_PP1P_``
    =============  ============  =============  =============  =============  ==================================================
+
+The chip's clock tree must deliver ``clk`` and ``apb_pclk`` to the block's
+ports with these latencies behind them: the top's registers see ``clk``
+about 302 ps after the port at SS and 165 ps at FF, and the partitions'
+registers within 30 ps of that (*Floorplan*, section Clock trees).
 
 On the same layouts the written constraints alone and the flow's gave the
 figures below, and no port's slack differed by more than 0.001 ps.
@@ -300,8 +311,8 @@ figures below, and no port's slack differed by more than 0.001 ps.
    =============  ======  ===========  ==========  =======
    Level          Mode    Setup at SS  Hold at FF  Ports
    =============  ======  ===========  ==========  =======
-   ``wdb_chan``   func    10.82        10.24       2,323
-   ``wdb_chan``   shift   4,672.57     10.24       2,323
-   ``opuwo_wdb``  func    60.06        13.24       3,116
-   ``opuwo_wdb``  shift   125.85       13.24       3,116
+   ``wdb_chan``   func    12.08        7.20        2,323
+   ``wdb_chan``   shift   4,519.13     7.20        2,323
+   ``opuwo_wdb``  func    85.53        10.36       3,116
+   ``opuwo_wdb``  shift   89.76        10.36       3,116
    =============  ======  ===========  ==========  =======
