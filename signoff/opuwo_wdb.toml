@@ -67,9 +67,9 @@ reason = "asynchronous APB reset into its synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.shadow_threshold_q", "u_apb_regs.window_q"]
+from = ["u_apb_regs.*", "u_apb_reset.*"]
 to = ["scan_out"]
-reason = "the last flops of the two apb_pclk chains drive scan_out, which is defined only in the shift mode and cut in the func mode"
+reason = "the last flops of the two apb_pclk chains drive scan_out, which is defined only in the shift mode and cut in the func mode; layout picks those flops when it stitches the chains by location"
 
 # Scan is stitched in layout
 [[inserted]]
@@ -790,7 +790,6 @@ sources.VSS = [
   ["M9", 581.296, 114.995],
 ]
 # End of feed points
-
 # Planted faults of the design review
 [[fault]]
 patch = "tests/faults/dr5_core_reset_unseen.patch"
