@@ -98,7 +98,7 @@ foreach net [$block getNets] {
         incr count
       }
     }
-    lappend leaves [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend leaves [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
   }
 }
 puts "clock tree: [llength $leaves] ungated leaf nets"
@@ -107,15 +107,18 @@ if {[llength $leaves] == 0} {
 }
 
 # Hang each SRAM clock pin on the nearest leaf net
-# Every leaf takes at most one SRAM pin, so that no leaf's slew grows by much.
+# Every leaf takes at most one SRAM pin, and only a leaf of at most
+# sram_leaf_registers registers, so that no leaf's slew grows by much. An SRAM
+# pin on the largest leaf (37 registers) took its far registers to 61.3 ps of
+# clock slew at TT, over the 60 ps limit.
 set used {}
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
-    if {[dict exists $used [$net getName]]} {
+    lassign $leaf net x y registers
+    if {[dict exists $used [$net getName]] || $registers > $sram_leaf_registers} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]

@@ -76,6 +76,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set sram_clock_pin_names {wclk rclk}
+set sram_leaf_registers 28
 set hold_margin 10
 set setup_margin 10
 
