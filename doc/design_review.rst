@@ -322,8 +322,8 @@ figures in the run records named there.
        delayed to the partitions' registers (*Floorplan*, section Clock
        trees). LVT clock buffers at both levels.
      - The top's clock stage log and flat timing of two top layouts
-       (*Top clock trunk and boundary hold*): spine registers at 297 ps at SS
-       and 164 ps at FF, the levels' means within 30 ps at every corner.
+       (*Top clock trunk and boundary hold*): spine registers at 305 ps at SS
+       and 167 ps at FF, the levels' means within 30 ps at every corner.
    * - R2
      - Hold cells on the boundary wires
      - 613 of the 1,716 link and PHY wires between a top port and a partition
@@ -333,8 +333,8 @@ figures in the run records named there.
        already carry the partition's derates (about 9 ps of hold at FF on
        every partition output). The shorter tree of R1 removes the rest.
      - ``scripts/port_wire_cells.py`` on the rebuilt tops: no such wire
-       carries more than one hold cell, and the top's hold cells fell from
-       9,828 to about 6,200 (*Top clock trunk and boundary hold*).
+       carries a hold cell, and the top's hold cells fell from 9,828 to
+       3,919 (*Top clock trunk and boundary hold*).
    * - R3
      - Budgets fitted to one layout
      - Several partition budgets had been widened to the figures of the
@@ -342,14 +342,16 @@ figures in the run records named there.
      - Budgets derived from flat timing of two top layouts with 20 ps for
        the spread between layouts (*Opuwo-WDB partition port budgets*).
      - ``make flat-timing`` with ``FLAT_MARGIN`` = 20 on both layouts: every
-       port check keeps 20 ps in all four placements.
+       port check keeps at least 28.3 ps in all four placements and both
+       modes (layouts of 791623d).
    * - R4
      - Partition drop on VSS
      - 0.528% against the 0.4% share, on the rail at a halo's lower edge,
        which has no via up along the SRAM.
      - No cells in the row below that rail under each SRAM and its halo.
-     - Sign-off's drop check of the partition: 0.34% on VSS
-       (*Partition power grid*, section Rows on a halo's edge).
+     - Sign-off's drop check of the partition: 0.28% on VSS and 0.34% on
+       VDD in the whole run of a8a8516 (*Partition power grid*, section Rows
+       on a halo's edge, and *Whole sign-off from a clean clone*).
    * - R5
      - Scan shift on the placed netlist
      - The scan shift simulation ran before the clock tree, hold repair and
@@ -364,7 +366,8 @@ figures in the run records named there.
        which was not run for most rows.
      - Every functional finding is planted as a sign-off fault.
      - The faults check of both sign-off configurations, 14 of 14 caught
-       (*Planted faults of the design review*).
+       (*Planted faults of the design review*); the partition's 11 again in
+       its whole run of a8a8516.
    * - R7
      - Layout pictures
      - The pictures showed partition outlines and straps only.

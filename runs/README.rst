@@ -35,6 +35,11 @@ The records named in the last column, by their titles, hold the paths, the diagn
    20   opuwo_wdb     sign-off      +64.8 ps    0          +10.1 ps  0         fail   43,398    Final top
    21   opuwo_wdb     routed        +60.1 ps    0          +13.2 ps  0         0      n/a       Final top
    22   opuwo_wdb     sign-off      +66.9 ps    0          +12.3 ps  0         pass   44,181    Final top
+   23   wdb_chan      routed        +12.1 ps    0          +7.2 ps   0         0      36,450    Top clock trunk
+   24   opuwo_wdb     routed        +85.5 ps    0          +10.4 ps  0         0      37,704    Top clock trunk
+   25   opuwo_wdb     routed        +79.8 ps    0          +15.2 ps  0         0      40,798    Top clock trunk
+   26   wdb_chan      sign-off      +16.3 ps    0          +6.6 ps   0         pass   36,450    Clean-clone sign-off
+   27   opuwo_wdb     sign-off      +87.3 ps    0          +10.3 ps  0         pass   37,704    Clean-clone sign-off
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -51,6 +56,20 @@ final partition (commit ad323fc), rows 19 and 20 the top of commit 797fa9c
 and rows 21 and 22 the final top (commit d16696c, its via stacks within the
 deck's rules). Rows 16, 18, 20 and 22 are sign-off's own figures (row 22 from
 the checks that the change touched), rows 17, 19 and 21 the layout flow's.
-Row 20's DRC failure is the via stacks that rows 21 and 22 fix. The records of this round are *Partition power grid*,
+Row 20's DRC failure is the via stacks that rows 21 and 22 fix. The records of that round are *Partition power grid*,
 *Top-level power grid*, *Flat timing and the partition budgets*, *Whole
 sign-off of the final partition* and *Whole sign-off of the final top*.
+
+Rows 23 to 25 are the layout flow's figures of the layouts of commit ac4ca54,
+with the top's clock trunk, the rows kept free under the SRAM halos and the
+budgets with 20 ps of margin: row 24 is the top placed at density 0.6, row 25
+the same top placed at 0.5 in a build folder of its own, both on the
+partition of row 23. The shift constraints changed after them (commit
+277f67a), which no layout flow reads. The records of this round are *Top
+clock trunk and boundary hold*, *Partition power grid* (section Rows on a
+halo's edge), *Planted faults of the design review*, *Ingress and launch
+latency* and *Whole sign-off from a clean clone*, whose runs rows 26 and 27 are: the
+whole sign-offs of both levels in ``make signoff`` from a clean clone of
+commit a8a8516, on layouts equal to those of rows 23 and 24. Both ended FAIL,
+the partition on its clock slew at TT and the top on a crossing entry and the
+partition's verdict, as that record says.

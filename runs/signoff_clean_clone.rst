@@ -1,0 +1,129 @@
+==================================
+Whole sign-off from a clean clone
+==================================
+
+``make signoff SIGNOFF_RECORD=1 JOBS=8 FLOW_THREADS=6`` ran once in a fresh
+clone of commit a8a8516 with an empty build folder, started at 06:06 UTC on
+2026-12-21. It synthesized both levels, rebuilt the partition and the top to
+GDS with their views, feed points, pictures and cell counts (14 minutes),
+and then ran the whole sign-off of each level, the partition first, with
+every check and both modes. The rebuilt layouts equal those of commit ac4ca54
+in the main build folder, cell for cell (36,450 and 37,704 placed cells), and
+the pictures and counts that the run wrote are the committed ones.
+
+Partition
+=========
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  slack        36 of 36 items passed, 232 s
+   PASS  lvs          7 of 7 items passed, 306 s
+   PASS  bench        14 of 14 items passed, 661 s
+   PASS  coverage     3 of 3 items passed, 1032 s
+   PASS  gatesim      22 of 22 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 1152 s
+   PASS  ir           2 of 2 items passed, 1186 s
+   PASS  mutants      2 of 2 items passed, 1296 s
+   FAIL  clocks       8 of 10 items passed, 2121 s
+           fail slew/func/TT: 61.346 ps (at most 60), u_sent_queue.read_ptr_q[3]$_SDFFE_PP0P_/CLK; 4 of 6675 pins over
+           fail slew/shift/TT: 61.346 ps (at most 60), u_sent_queue.read_ptr_q[3]$_SDFFE_PP0P_/CLK; 4 of 6675 pins over
+   PASS  faults       11 of 11 items passed, 529 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL wdb_chan (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The other checks (size, structure, grid, design, parasitics, electrical,
+corners, equiv, macros, crossings, rtl, routing, power, exceptions,
+constrained, sdc, goals) passed. Lock is not applicable in a clone outside
+the project's shared folder. The main figures: setup +16.3 ps at SS, hold
++6.6 ps at FF, drop 0.34% on VDD and 0.28% on VSS, 87.4 mW, coverage 99.5% of
+lines and 99.4% of branches, 90% of mutants and 95% of control mutants caught,
+128 GB/s of ingress and 32 GB/s of drain per channel.
+
+The four registers over the clock slew limit sit on one leaf, the largest of
+the tree (37 registers), which the clock stage had also given SRAM bank 5's
+``wclk`` pin 31.8 um away, because it picked the nearest leaf by distance
+alone. The stage now takes for an SRAM pin only leaves of at most 28
+registers (commit 791623d), which moved that pin to a leaf of 9. The rebuilt
+partition has 36,523 placed cells, +12.1 ps of setup and +10.0 ps of hold. The rebuilt
+partition was judged with ``signoff run signoff/wdb_chan.toml --only
+clocks,slack,electrical,placement,ir,routing``. Every item of the clock check
+passed (47.4 ps of clock slew at TT, 25.0 ps of port skew at FF against 50),
+and the row that the pending list held for the slew was removed after it:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  electrical   13 of 13 items passed, 668 s
+   PASS  slack        36 of 36 items passed, 670 s
+   PASS  routing      6 of 6 items passed, 952 s
+   PASS  ir           2 of 2 items passed, 1295 s
+   FAIL  clocks       10 of 11 items passed, 2483 s
+           fail pending/*: nothing fails under the pending row wdb_chan:clocks: remove the row
+
+Top
+===
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  structure    6 of 6 items passed, 95 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 262 s
+   PASS  electrical   13 of 13 items passed, 266 s
+   PASS  corners      11 of 11 items passed, 268 s
+   PASS  placement    4 of 4 items passed, 270 s
+   PASS  slack        36 of 36 items passed, 278 s
+   PASS  grid         7 of 7 items passed, 287 s
+   FAIL  crossings    6 of 8 items passed, 309 s
+           fail unlisted/func: 2 crossings with no [[crossing]] entry: u_apb_regs.shadow_timeout_q[2] (apb_pclk) to scan_out[39] (clk), u_apb_regs.threshold_q[21] (apb_pclk)
+           fail other/u_apb_regs.shadow_threshold_q: u_apb_regs.shadow_threshold_q, u_apb_regs.window_q, scan_out: matches no crossing that an earlier entry has not taken; s
+   PASS  bench        15 of 15 items passed, 674 s
+   PASS  macros       7 of 7 items passed, 804 s
+   PASS  rtl          6 of 6 items passed, 844 s
+   PASS  coverage     3 of 3 items passed, 849 s
+   PASS  routing      6 of 6 items passed, 857 s
+   PASS  gatesim      22 of 22 items passed, 923 s
+   PASS  power        4 of 4 items passed, 1017 s
+   PASS  lvs          7 of 7 items passed, 1206 s
+   PASS  ir           2 of 2 items passed, 1497 s
+   PASS  exceptions   3 of 3 items passed, 1740 s
+   PASS  clocks       16 of 16 items passed, 1741 s
+   PASS  constrained  19 of 19 items passed, 1741 s
+   PASS  sdc          23 of 23 items passed, 1748 s
+   PASS  mutants      2 of 2 items passed, 2648 s
+   PASS  drc          3 of 3 items passed, 3351 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wdb_chan: build/signoff/wdb_chan/report.json says FAIL
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 204 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL opuwo_wdb (not signed off): 27 passed; failed: crossings, levels; not applicable: lock, frozen, antenna, rebuilt, record
+
+The main figures: setup +87.3 ps at SS, hold +10.3 ps at FF, drop 1.49% on
+VDD and 1.62% on VSS with the feed points 48 um apart, 368 mW, DRC clean,
+coverage 99.7% of lines and 99.6% of branches, 100% of mutants and 95% of
+control mutants caught, 7.5 ps of port skew at the registers. The levels
+check failed because the partition's report says FAIL.
+
+The crossing check failed on its entry for the two apb_pclk chains' ends. It
+named the last flops of an earlier layout, and the stitch by location picks
+other ones in each layout. The entry now names the units (commit 06e25fc),
+and ``signoff run signoff/opuwo_wdb.toml --only crossings`` on the top
+rebuilt on that commit's partition passes it.
+
+Own checks
+==========
+
+The own checks of the same run followed: scan shift through the final
+netlists passed (40 chains, 32,971 flops), and the four-state simulation,
+flat timing, the layout targets and the pin order ran after it.
+
+Flat timing of the layouts rebuilt on commit 791623d, on both tops (placement
+density 0.6 and 0.5), passes: setup +13.2 ps and hold +10.3 ps at the worst
+point, every port check at least 29.8 and 28.3 ps under its budget, and the
+levels' mean clock arrivals within 7.7 ps at SS and 20.1 ps at FF. Scan shift
+through the final netlists, the four-state simulation, the layout targets and
+the pin order passed on the layouts of commit ac4ca54 in the main build
+folder.
