@@ -116,9 +116,13 @@ rebuilt on that commit's partition passes it.
 Own checks
 ==========
 
-The own checks of the same run followed: scan shift through the final
-netlists passed (40 chains, 32,971 flops), and the four-state simulation,
-flat timing, the layout targets and the pin order ran after it.
+The own checks of the same run all passed: scan shift through the final
+netlists (8 chains of the partition, 40 of the top, 32,971 flops), the
+four-state simulation of the RTL and both netlists, flat timing with its
+20 ps budget margin, the layout targets of both levels, and the pin order,
+which equals the committed document. ``make signoff`` ended at 08:06 UTC
+after 7,182 s (2 h 0 min) with exit code 2, failing only on the two levels'
+sign-off verdicts.
 
 Flat timing of the layouts rebuilt on commit 791623d, on both tops (placement
 density 0.6 and 0.5), passes: setup +13.2 ps and hold +10.3 ps at the worst
