@@ -143,6 +143,18 @@ signoff-all:
 	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; exit $$status
 
+# Release bars at both levels, after make signoff and make handoff
+# Each level runs into a folder of its own, so that the sign-off reports of
+# make signoff stay beside it. Nothing may be open at a release.
+.PHONY: release
+release:
+	@mkdir -p $(BUILD)/release
+	@status=0; for level in wdb_chan opuwo_wdb; do \
+	  $(SIGNOFF_RUN) --release $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/release/$$level \
+	    signoff/$$level.toml 2>&1 | tee $(BUILD)/release/$$level.log; \
+	  tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || { echo "release: $$level fails the release bars"; status=1; }; \
+	done; exit $$status
+
 # Own checks of what sign-off does not judge
 own-checks:
 	@status=0; for check in scan-shift-final xcheck flat-timing targets pin-order-check; do \
