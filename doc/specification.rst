@@ -261,7 +261,8 @@ Launch pipeline
    5     24 encoders of 11 bits to 7 symbols, output register by the south edge
    ====  ===========================================================================
 
-Burst 0 reads data SRAMs 0 to 3 and burst 1 reads SRAMs 4 to 7. The output
+Burst 0 reads data SRAMs 0 to 3 and burst 1 reads SRAMs 4 to 7, all at the
+line's word. No SRAM is read in any other cycle. The output
 register drives the PHY in cycle 5, within the limit of 7. The launch path
 starts with the SRAM's 218 ps access, a figure from the typical view that is
 used at every corner and is therefore an estimate.
