@@ -145,12 +145,13 @@ signoff-all:
 
 # Release bars at both levels, after make signoff and make handoff
 # Each level runs into a folder of its own, so that the sign-off reports of
-# make signoff stay beside it. Nothing may be open at a release.
+# make signoff stay beside it. Nothing may be open at a release, and a release
+# compares its figures with the committed record, so it writes none itself.
 .PHONY: release
 release:
 	@mkdir -p $(BUILD)/release
 	@status=0; for level in wdb_chan opuwo_wdb; do \
-	  $(SIGNOFF_RUN) --release $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/release/$$level \
+	  $(SIGNOFF_RUN) --release --out $(BUILD)/release/$$level \
 	    signoff/$$level.toml 2>&1 | tee $(BUILD)/release/$$level.log; \
 	  tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || { echo "release: $$level fails the release bars"; status=1; }; \
 	done; exit $$status
