@@ -472,10 +472,12 @@ Planned size
 ============
 
 The planned size of each level is the cell count of its final layout, the
-layouts of commit ac4ca54. One partition holds 36,450 placed standard cells
-and the top's own logic 37,704, so the block holds 183,504. At the RTL freeze
-(commit 9c95352) they were 36,289 and 44,181, before the top's clock trunk
-took most of the top's hold buffers away. These counts leave out taps and
+layouts of release 1.0, built at commit 7aafcf9. One partition holds 36,523 placed
+standard cells and the top's own logic 38,813, so the block holds 184,905. At
+the RTL freeze (commit 9c95352) they were 36,289 and 44,181, before the top's
+clock trunk took most of the top's hold buffers away. The counts move by a few
+hundred cells from one build of the layout to the next, most of them hold and
+repair buffers. These counts leave out taps and
 fill, which the tables list apart. The cell limits are the specification's
 limits for each level, which sign-off applies to the synthesized netlist, and
 the planned size does not change them.
@@ -502,22 +504,22 @@ rebuilt logic is counted with the repair cells.
    =======================================================  ===========  =======
    Unit or role                                             Synthesized  Placed
    =======================================================  ===========  =======
-   Line directory (``u_line_dir``)                          8,972        8,784
-   Drain scheduler (``u_drain_sched``)                      8,093        7,839
-   Burst pipeline (``u_burst_pipe``)                        6,443        6,400
+   Line directory (``u_line_dir``)                          8,972        8,762
+   Drain scheduler (``u_drain_sched``)                      8,093        7,642
+   Burst pipeline (``u_burst_pipe``)                        6,443        6,402
    Sent queue (``u_sent_queue``)                            1,411        1,398
    Feedthrough (``u_feedthrough``)                          1,232        1,232
-   Line store (``u_line_store``), without SRAMs             270          252
+   Line store (``u_line_store``), without SRAMs             270          253
    Partition's own logic (``wdb_chan``), with clock gates   1,299        1,290
-   Hold buffers                                             0            3,363
-   Port buffers                                             0            1,762
+   Hold buffers                                             0            3,283
+   Port buffers                                             0            1,761
    Clock tree buffers                                       0            350
    Scan enable tree and scan input delays                   0            333
-   Repair buffers and rebuilt logic                         0            3,447
-   Standard cells                                           27,720       36,450
+   Repair buffers and rebuilt logic                         0            3,817
+   Standard cells                                           27,720       36,523
    SRAMs                                                    9            9
    Taps                                                     0            2,662
-   Fill                                                     0            163,982
+   Fill                                                     0            163,589
    =======================================================  ===========  =======
 
 .. table:: Planned size of the top's own logic (``opuwo_wdb``)
@@ -525,22 +527,22 @@ rebuilt logic is counted with the repair cells.
    =======================================================  ===========  =======
    Unit or role                                             Synthesized  Placed
    =======================================================  ===========  =======
-   Crossbar (``u_crossbar``)                                10,019       10,017
-   Core configuration and counters (``u_core_cfg``)         4,854        4,812
-   Ingress port 0 (``u_ingress0``)                          3,104        3,104
-   Ingress port 1 (``u_ingress1``)                          3,104        3,104
+   Crossbar (``u_crossbar``)                                10,019       10,018
+   Core configuration and counters (``u_core_cfg``)         4,854        4,780
+   Ingress port 0 (``u_ingress0``)                          3,104        3,100
+   Ingress port 1 (``u_ingress1``)                          3,104        3,102
    APB register file (``u_apb_regs``)                       819          819
    Reset synchronizers (``u_apb_reset``, ``u_core_reset``)  6            6
    Ties on the far partitions' ``ft_in_*`` pins             1            1,230
    Top's own buffers                                        8            0
-   Hold buffers                                             0            3,919
+   Hold buffers                                             0            4,762
    Port buffers                                             0            3,076
-   Clock tree and trunk buffers                             0            240
+   Clock tree and trunk buffers                             0            239
    Scan enable tree and scan input delays                   0            316
-   Repair buffers and rebuilt logic                         0            7,061
-   Standard cells                                           21,915       37,704
+   Repair buffers and rebuilt logic                         0            7,365
+   Standard cells                                           21,915       38,813
    Taps                                                     0            3,218
-   Fill                                                     0            316,305
+   Fill                                                     0            314,225
    =======================================================  ===========  =======
 
 The partition's synthesized count moved from 27,417 to 27,720 when its port
@@ -601,7 +603,7 @@ Hold buffers
 
 Every SRAM input needs about 50 ps of hold at every corner (typical view only,
 an estimate). About 650 distinct SRAM input nets at about five buffers each
-give about 3,250 hold buffers a partition, and the final layout has 3,363.
+give about 3,250 hold buffers a partition, and the final layout has 3,283.
 As BUFx2 (0.073 um\ :sup:`2`) they take 237 um\ :sup:`2`. Each pin channel leaves
 rows 5.4 um wide and 58.2 um long (314 um\ :sup:`2`) between the halos, so the
 two channels hold the buffers at 38% of their rows, with room for pin access
@@ -722,9 +724,9 @@ Targets
                                      one cycle, steady state
    Drain throughput                  32 GB/s per channel, a launch   testbench ``test=workload``
                                      each cycle                      (``channel_drain_gbps``)
-   Cells                             36,450 placed standard cells a  ``make counts-placed`` on the
-                                     partition, 37,704 of the top's  final layouts (section Planned
-                                     own, 183,504 in all             size)
+   Cells                             36,523 placed standard cells a  ``make counts-placed`` on the
+                                     partition, 38,813 of the top's  final layouts (section Planned
+                                     own, 184,905 in all             size)
    SLVT share                        at most 28% of cells at each    own script
                                      level
    Partition utilization, channels   52% at the start, channels at   floorplan check
