@@ -343,15 +343,17 @@ figures in the run records named there.
        the spread between layouts (*Opuwo-WDB partition port budgets*).
      - ``make flat-timing`` with ``FLAT_MARGIN`` = 20 on both layouts: every
        port check keeps at least 28.3 ps in all four placements and both
-       modes (layouts of 791623d).
+       modes (layouts of 791623d), and 29.8 ps in ``make signoff`` of
+       7aafcf9.
    * - R4
      - Partition drop on VSS
      - 0.528% against the 0.4% share, on the rail at a halo's lower edge,
        which has no via up along the SRAM.
      - No cells in the row below that rail under each SRAM and its halo.
      - Sign-off's drop check of the partition: 0.28% on VSS and 0.34% on
-       VDD in the whole run of a8a8516 (*Partition power grid*, section Rows
-       on a halo's edge, and *Whole sign-off from a clean clone*).
+       VDD in the whole runs of a8a8516 and 7aafcf9 (*Partition power grid*,
+       section Rows on a halo's edge, and *Whole sign-off from a clean
+       clone*).
    * - R5
      - Scan shift on the placed netlist
      - The scan shift simulation ran before the clock tree, hold repair and
@@ -366,8 +368,8 @@ figures in the run records named there.
        which was not run for most rows.
      - Every functional finding is planted as a sign-off fault.
      - The faults check of both sign-off configurations, 14 of 14 caught
-       (*Planted faults of the design review*); the partition's 11 again in
-       its whole run of a8a8516.
+       (*Planted faults of the design review*); all 14 again in the whole
+       runs of 7aafcf9 (*Whole sign-off from a clean clone*).
    * - R7
      - Layout pictures
      - The pictures showed partition outlines and straps only.

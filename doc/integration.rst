@@ -50,7 +50,9 @@ block owners which feed you provide, so that the drop can be checked again.
 Of the 2.5% of static drop that each rail may lose to the block, the block
 takes 0.4% inside a partition and 2.1% across the top's grid. Sign-off fed
 the top at pad-width points 48 um apart (``make power-sources``) and read
-1.63% on the layouts of the RTL freeze. Every drop figure rests on the SRAM's
+1.49% on VDD and 1.60% on VSS across the top, and 0.34% and 0.28% inside a
+partition, on the layouts of release 1.0 (*Whole sign-off from a clean
+clone*). Every drop figure rests on the SRAM's
 typical-only view and an assumed 2.5 mW a macro, so it is an estimate.
 
 Clocks and resets
@@ -285,7 +287,8 @@ partitions' own derates. The shift files use OpenSTA's ``delete_from_list``.
 The table gives the latency that the budgets assume, counted from the clock
 edge at the driving cell that the constraints put in front of the clock port.
 It is the same in both modes. The figures are those that the clock sessions
-print for the final layouts of commit 277f67a (``make handoff``). Each
+print for the layouts of release 1.0 (``make handoff`` in the release's
+clean clone, commit 20d8c4f). Each
 delivered SDC repeats them for its own layouts.
 
 .. table:: Clock latency to the registers' mean, with the reference register's in parentheses (ps)
@@ -293,14 +296,14 @@ delivered SDC repeats them for its own layouts.
    =============  ============  =============  =============  =============  ==================================================
    Level          Clock         SS             TT             FF             Reference register
    =============  ============  =============  =============  =============  ==================================================
-   ``wdb_chan``   ``clk``       201.3 (201.3)  146.4 (145.9)  117.1 (117.1)  ``u_burst_pipe.read_data_q[153]$_DFF_P_``
-   ``opuwo_wdb``  ``clk``       301.9 (301.9)  214.9 (214.8)  165.4 (165.4)  ``u_ingress1.head_data_q[224]$_DFF_P_``
-   ``opuwo_wdb``  ``apb_pclk``  79.5 (79.5)    57.7 (57.7)    46.1 (46.0)    ``u_apb_regs.window_q[16]$_SDFFE_PP1P_``
+   ``wdb_chan``   ``clk``       202.2 (202.0)  146.8 (146.7)  117.4 (117.5)  ``u_line_dir.g_line[28].addr_line_n_q[9]$_DFF_P_``
+   ``opuwo_wdb``  ``clk``       292.6 (292.6)  208.7 (208.8)  160.9 (160.9)  ``u_ingress0.tail_data_q[376]$_DFF_P_``
+   ``opuwo_wdb``  ``apb_pclk``  81.0 (81.0)    58.6 (58.7)    46.7 (46.7)    ``u_apb_regs.shadow_threshold_q[7]$_DFFE_PP_``
    =============  ============  =============  =============  =============  ==================================================
 
 The chip's clock tree must deliver ``clk`` and ``apb_pclk`` to the block's
 ports with these latencies behind them: the top's registers see ``clk``
-about 302 ps after the port at SS and 165 ps at FF, and the partitions'
+about 293 ps after the port at SS and 161 ps at FF, and the partitions'
 registers within 30 ps of that (*Floorplan*, section Clock trees).
 
 On the same layouts the written constraints alone and the flow's gave the
@@ -311,8 +314,8 @@ figures below, and no port's slack differed by more than 0.001 ps.
    =============  ======  ===========  ==========  =======
    Level          Mode    Setup at SS  Hold at FF  Ports
    =============  ======  ===========  ==========  =======
-   ``wdb_chan``   func    12.08        7.20        2,323
-   ``wdb_chan``   shift   4,519.13     7.20        2,323
-   ``opuwo_wdb``  func    85.53        10.36       3,116
-   ``opuwo_wdb``  shift   89.76        10.36       3,116
+   ``wdb_chan``   func    11.63        10.67       2,323
+   ``wdb_chan``   shift   4,544.37     10.67       2,323
+   ``opuwo_wdb``  func    94.83        10.26       3,116
+   ``opuwo_wdb``  shift   126.23       10.26       3,116
    =============  ======  ===========  ==========  =======
