@@ -122,6 +122,10 @@ density 0.5 in a build folder of its own (second). The partition's slack is
 the worst setup slack of a path through a port of the group in the partition
 alone at SS, on the partition of the same commit. Every port keeps its 20 ps in both
 layouts and both modes (the scan ports in section Shift mode budgets).
+On the layouts of release 1.0, which ``make signoff`` built at commit
+7aafcf9, every port check keeps at least 29.8 ps (``cfg_threshold`` hold in
+``u_chan1`` at FF), and the levels' mean clock arrivals lie within 7.7 ps at
+SS and 20.1 ps at FF (*Whole sign-off from a clean clone*).
 
 Seven groups changed from the budgets before. A far partition's
 ``cfg_timeout`` took 602 ps in one layout, because the top's repair sizes its
