@@ -114,6 +114,24 @@ early-chan: $(CHAN_DIR)/3_place.odb
 early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 	$(SIGNOFF_RUN) signoff/opuwo_wdb.toml --early $< --out $(BUILD)/early/opuwo_wdb
 
+# Debian packages that the checks use beyond the installed tools
+# The protocol models need the model checker rumur, and the top's sign-off runs
+# the message model for one planted fault, so make signoff and make release
+# install it first on a machine that lacks it.
+PACKAGES := rumur
+.PHONY: packages
+packages:
+	@missing=""; for package in $(PACKAGES); do \
+	  dpkg -s $$package >/dev/null 2>&1 || missing="$$missing $$package"; \
+	done; \
+	if [ -z "$$missing" ]; then echo "packages: installed:$(foreach p,$(PACKAGES), $(p))"; exit 0; fi; \
+	echo "packages: installing$$missing"; \
+	export DEBIAN_FRONTEND=noninteractive; \
+	apt-get install -y --no-install-recommends $$missing >/tmp/opuwo-packages.log 2>&1 || \
+	{ apt-get update >>/tmp/opuwo-packages.log 2>&1 && \
+	  apt-get install -y --no-install-recommends $$missing >>/tmp/opuwo-packages.log 2>&1; } || \
+	{ tail -20 /tmp/opuwo-packages.log; echo "packages: could not install$$missing"; exit 1; }
+
 # Sign-off from the committed files
 # make signoff rebuilds both levels to GDS with their views, pictures and cell
 # counts, runs the whole sign-off of each level, the partition first and one
@@ -123,6 +141,7 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
+	$(MAKE) packages || status=1; \
 	$(MAKE) results || status=1; \
 	$(MAKE) signoff-all || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -148,7 +167,7 @@ signoff-all:
 # make signoff stay beside it. Nothing may be open at a release, and a release
 # compares its figures with the committed record, so it writes none itself.
 .PHONY: release
-release:
+release: packages
 	@mkdir -p $(BUILD)/release
 	@status=0; for level in wdb_chan opuwo_wdb; do \
 	  $(SIGNOFF_RUN) --release --out $(BUILD)/release/$$level \

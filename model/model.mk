@@ -8,7 +8,8 @@ MODEL_CC ?= cc
 
 .PHONY: model model-messages model-pipeline
 
-model: model-messages model-pipeline
+model: packages
+	$(MAKE) model-messages model-pipeline
 
 model-messages: $(MODEL_DIR)/wdb_messages
 	@echo "model: checking message model"

@@ -40,6 +40,8 @@ The records named in the last column, by their titles, hold the paths, the diagn
    25   opuwo_wdb     routed        +79.8 ps    0          +15.2 ps  0         0      40,798    Top clock trunk
    26   wdb_chan      sign-off      +16.3 ps    0          +6.6 ps   0         pass   36,450    Clean-clone sign-off
    27   opuwo_wdb     sign-off      +87.3 ps    0          +10.3 ps  0         pass   37,704    Clean-clone sign-off
+   28   wdb_chan      sign-off      +12.1 ps    0          +10.0 ps  0         pass   36,523    Clean-clone sign-off
+   29   opuwo_wdb     sign-off      +97.2 ps    0          +9.6 ps   0         pass   38,813    Clean-clone sign-off
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -73,3 +75,9 @@ whole sign-offs of both levels in ``make signoff`` from a clean clone of
 commit a8a8516, on layouts equal to those of rows 23 and 24. Both ended FAIL,
 the partition on its clock slew at TT and the top on a crossing entry and the
 partition's verdict, as that record says.
+
+Rows 28 and 29 are the whole sign-offs of ``make signoff`` from a clean clone
+of commit 7aafcf9, with the fixes of both failures of rows 26 and 27. Both
+ended SIGNOFF PASS, and the own checks passed. Their layouts are those of
+release 1.0. The testbench's SRAM read check came after them and is in
+*Mutant survivors*.
