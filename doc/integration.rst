@@ -288,7 +288,8 @@ The table gives the latency that the budgets assume, counted from the clock
 edge at the driving cell that the constraints put in front of the clock port.
 It is the same in both modes. The figures are those that the clock sessions
 print for the layouts of release 1.0 (``make handoff`` in the release's
-clean clone, commit 20d8c4f). Each
+clean clone, commit 37c3202, equal to those of the first such clone at
+commit 20d8c4f). Each
 delivered SDC repeats them for its own layouts.
 
 .. table:: Clock latency to the registers' mean, with the reference register's in parentheses (ps)

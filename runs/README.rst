@@ -42,6 +42,8 @@ The records named in the last column, by their titles, hold the paths, the diagn
    27   opuwo_wdb     sign-off      +87.3 ps    0          +10.3 ps  0         pass   37,704    Clean-clone sign-off
    28   wdb_chan      sign-off      +12.1 ps    0          +10.0 ps  0         pass   36,523    Clean-clone sign-off
    29   opuwo_wdb     sign-off      +97.2 ps    0          +9.6 ps   0         pass   38,813    Clean-clone sign-off
+   30   wdb_chan      release       +12.1 ps    0          +10.0 ps  0         pass   36,523    Release 1.0
+   31   opuwo_wdb     release       +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.0
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -81,3 +83,9 @@ of commit 7aafcf9, with the fixes of both failures of rows 26 and 27. Both
 ended SIGNOFF PASS, and the own checks passed. Their layouts are those of
 release 1.0. The testbench's SRAM read check came after them and is in
 *Mutant survivors*.
+
+Rows 30 and 31 are the sign-offs of release 1.0 (commit 37c3202), from one
+clean clone of it: the whole sign-offs of its ``make signoff`` and then the
+release bars of ``make release``, all at SIGNOFF PASS on layouts equal to
+those of rows 28 and 29. Their figures are the same in both runs and equal
+to the record's, and the testbench's SRAM read check is in them.

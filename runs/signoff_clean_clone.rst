@@ -18,7 +18,9 @@ every own check passed. The target ended at 10:53 UTC after 7,485 s
 The layouts that it built are those of release 1.0. Their placed cells are
 36,523 a partition and 38,813 of the top's own. ``runs/signoff.csv``, the
 placed counts and the routed pictures are the files that this run wrote,
-committed unchanged in commit 20d8c4f.
+committed unchanged in commit 20d8c4f. The release's own clean clone of
+commit 37c3202 rebuilt them equal, byte for byte, and repeated this run's
+verdicts and figures (*Release 1.0*).
 
 Partition
 =========
