@@ -476,9 +476,9 @@ The planned size of each level is the cell count of its final layout, the
 layouts of release 1.0, built at commit 7aafcf9. One partition holds 36,523 placed
 standard cells and the top's own logic 38,813, so the block holds 184,905. At
 the RTL freeze (commit 9c95352) they were 36,289 and 44,181, before the top's
-clock trunk took most of the top's hold buffers away. The counts move by a few
-hundred cells from one build of the layout to the next, most of them hold and
-repair buffers. These counts leave out taps and
+clock trunk took most of the top's hold buffers away. The counts moved by a few
+hundred cells, most of them hold and repair buffers, with each change of the
+layout flow, and rebuilds of one commit are equal cell for cell. These counts leave out taps and
 fill, which the tables list apart. The cell limits are the specification's
 limits for each level, which sign-off applies to the synthesized netlist, and
 the planned size does not change them.
