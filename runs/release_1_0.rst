@@ -153,8 +153,8 @@ parasitics, electrical, corners, crossings, lvs, macros, routing, power,
 coverage, rtl, gatesim, exceptions, constrained and sdc, and the partition's
 placement and goals) passed too, with the figures of ``make signoff``. The
 kit has no antenna rules, and the configurations freeze nothing and list no
-rebuilt view. The lock check is not applicable in a clone outside the
-project's shared folder; ``signoff lock`` in the project's own checkout, with
+rebuilt view. The lock check is not applicable in a clone, where the sign-off command
+finds no locked limits to compare; ``signoff lock`` in the project's own checkout, with
 the same limits files as the release commit, gave ``LOCK PASS`` (0 of 2
 locked files missing or changed).
 

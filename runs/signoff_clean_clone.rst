@@ -44,8 +44,8 @@ Partition
 
 The other checks (design, size, structure, grid, parasitics, electrical,
 corners, macros, equiv, rtl, power, routing, exceptions, constrained, sdc,
-goals) passed too. Lock is not applicable in a clone outside the project's
-shared folder, and the kit has no antenna rules.
+goals) passed too. Lock is not applicable in a clone, where the sign-off command
+finds no locked limits to compare, and the kit has no antenna rules.
 
 .. table:: Partition figures of the run
 
@@ -168,8 +168,8 @@ Partition of the first run
 
 The other checks (size, structure, grid, design, parasitics, electrical,
 corners, equiv, macros, crossings, rtl, routing, power, exceptions,
-constrained, sdc, goals) passed. Lock is not applicable in a clone outside
-the project's shared folder. The main figures: setup +16.3 ps at SS, hold
+constrained, sdc, goals) passed. Lock is not applicable in a clone, where
+the sign-off command finds no locked limits to compare. The main figures: setup +16.3 ps at SS, hold
 +6.6 ps at FF, drop 0.34% on VDD and 0.28% on VSS, 87.4 mW, coverage 99.5% of
 lines and 99.4% of branches, 90% of mutants and 95% of control mutants caught,
 128 GB/s of ingress and 32 GB/s of drain per channel.
