@@ -257,10 +257,14 @@ symbols do not line up with bytes.
 CRC-8
 -----
 
-The CRC is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0x00,
-no reflection of input or output and no final XOR (the CRC-8/SMBUS variant). It
-runs over the 32 bytes of the burst after masking, byte 0 first, each byte most
-significant bit first.
+The CRC is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0xFF,
+no reflection of input or output and no final XOR. It runs over the 32 bytes of
+the burst after masking, byte 0 first, each byte most significant bit first.
+With this start value a burst of all zeros carries a CRC of 0xF5, so a write
+path stuck at zero gives a CRC error at the memory. Release 1.0 started from
+0x00 (the CRC-8/SMBUS variant), in which that burst carries 0x00.
+
+The check values below are computed by the reference model.
 
 .. list-table:: CRC-8 check values
    :header-rows: 1
@@ -269,13 +273,16 @@ significant bit first.
    * - Input
      - CRC
    * - ASCII ``123456789``
-     - 0xF4
+     - 0xFB
    * - 32 bytes of 0x00
-     - 0x00
+     - 0xF5
    * - 32 bytes with byte *k* = *k*
-     - 0x06
+     - 0xF3
    * - 32 bytes of 0xFF
-     - 0x09
+     - 0xFC
+
+Because the CRC is linear in its start value, each CRC of 1.1 equals the CRC
+of 1.0 over the same burst with 0xF5 added (XOR).
 
 11b7s encoding
 --------------
@@ -313,22 +320,26 @@ The code 2'b10 never occurs. The following groups check an encoder.
      - Group
      - Value
      - Digits d0 to d6
-   * - Byte *k* = *k*, CRC 0x06
+   * - Byte *k* = *k*, CRC 0xF3
      - 0
      - 256
      - 1 1 1 0 0 1 0
-   * - Byte *k* = *k*, CRC 0x06
+   * - Byte *k* = *k*, CRC 0xF3
      - 1
      - 64
      - 1 0 1 2 0 0 0
-   * - Byte *k* = *k*, CRC 0x06
+   * - Byte *k* = *k*, CRC 0xF3
      - 23
-     - 48
-     - 0 1 2 1 0 0 0
-   * - All bytes 0xFF, CRC 0x09
+     - 1944
+     - 0 0 0 0 0 2 2
+   * - All bytes 0xFF, CRC 0xFC
      - 0
      - 2047
      - 1 1 2 0 1 2 2
+   * - All bytes 0x00, CRC 0xF5
+     - 23
+     - 1960
+     - 1 2 1 0 0 2 2
 
 For the first burst, ``phyC_wrdata[13:0]`` is 14'h0415.
 
