@@ -28,6 +28,7 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top
@@ -103,6 +104,7 @@ coverage:
 .PHONY: power-sources
 power-sources: $(TOP_DIR)/2_pdn.def
 	$(PYTHON) scripts/power_sources.py --def $< --config signoff/opuwo_wdb.toml
+	$(PYTHON) scripts/power_sources.py --def $< --config signoff/opuwo_wdb_eco.toml
 
 # Constraints of each level against its limits
 # The partition is judged once placed: its scan_out false path matches no path
@@ -133,19 +135,24 @@ packages:
 	{ tail -20 /tmp/opuwo-packages.log; echo "packages: could not install$$missing"; exit 1; }
 
 # Sign-off from the committed files
-# make signoff rebuilds both levels to GDS with their views, pictures and cell
-# counts, runs the whole sign-off of each level, the partition first and one
-# at a time, and then the project's own checks. Every step runs, and the target
-# fails if any of them fails or a level's verdict is not SIGNOFF PASS.
+# make signoff rebuilds both levels of 1.0 to GDS with their views, pictures
+# and cell counts, then makes the 1.1 change on those layouts. It runs the
+# whole sign-off of the four configurations one at a time, 1.0 first and the
+# partition ahead of the top, and then the project's own checks on the 1.0
+# layouts and on the changed ones. Every step runs, and the target fails if any
+# of them fails or a verdict is not SIGNOFF PASS.
+SIGNOFF_LEVELS = wdb_chan opuwo_wdb wdb_chan_eco opuwo_wdb_eco
 .PHONY: signoff results signoff-all own-checks pin-order-check
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) packages || status=1; \
 	$(MAKE) results || status=1; \
+	$(MAKE) eco-results || status=1; \
 	$(MAKE) signoff-all || status=1; \
 	$(MAKE) own-checks || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: both levels SIGNOFF PASS, own checks passed"; \
+	$(MAKE) eco-own-checks || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: all four configurations SIGNOFF PASS, own checks passed"; \
 	else echo "signoff: FAIL, see the steps above"; fi; exit $$status
 
 results:
@@ -157,7 +164,7 @@ results:
 # SIGNOFF_RECORD=1 renews runs/signoff.csv with the figures of these runs.
 signoff-all:
 	@mkdir -p $(BUILD)/signoff
-	@status=0; for level in wdb_chan opuwo_wdb; do \
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF_RUN) $(if $(SIGNOFF_RECORD),--record) signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff/$$level.log; \
 	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; exit $$status
@@ -166,10 +173,13 @@ signoff-all:
 # Each level runs into a folder of its own, so that the sign-off reports of
 # make signoff stay beside it. Nothing may be open at a release, and a release
 # compares its figures with the committed record, so it writes none itself.
+# Release 1.1 is the change's two configurations; RELEASE_LEVELS="wdb_chan
+# opuwo_wdb" runs the bars of 1.0.
+RELEASE_LEVELS ?= wdb_chan_eco opuwo_wdb_eco
 .PHONY: release
 release: packages
 	@mkdir -p $(BUILD)/release
-	@status=0; for level in wdb_chan opuwo_wdb; do \
+	@status=0; for level in $(RELEASE_LEVELS); do \
 	  $(SIGNOFF_RUN) --release --out $(BUILD)/release/$$level \
 	    signoff/$$level.toml 2>&1 | tee $(BUILD)/release/$$level.log; \
 	  tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || { echo "release: $$level fails the release bars"; status=1; }; \
@@ -204,8 +214,10 @@ unit:
 .PHONY: ci model-tests unit mutants coverage
 ci:
 	$(MAKE) model-tests
+	$(MAKE) eco-model-tests
 	$(MAKE) unit
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) ci-place
