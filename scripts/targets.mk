@@ -2,7 +2,7 @@
 #
 # Included after flow/flow.mk, which names the layout folders.
 
-TARGETS_DIR = $(BUILD)/targets
+TARGETS_DIR ?= $(BUILD)/targets
 TARGETS_CHECK = $(PYTHON) scripts/check_targets.py
 TARGETS_CHAN_DEF ?= $(CHAN_DIR)/6_final.def
 TARGETS_CHAN_START_DEF ?= $(CHAN_DIR)/1_floorplan.def

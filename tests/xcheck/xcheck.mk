@@ -15,6 +15,7 @@ XCHECK_MODELS ?= rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.s
 XCHECK_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_CHAN_NETLIST ?= $(BUILD)/synth/wdb_chan/synth.v
 XCHECK_TOP_NETLIST ?= $(BUILD)/synth/opuwo_wdb/synth.v
+XCHECK_WORK ?= $(BUILD)/xcheck
 XCHECK_NETLIST_FLAGS = --cells $(XCHECK_CELLS) $(addprefix --model ,$(XCHECK_MODELS)) --cycles $(XCHECK_CYCLES) \
 	--simulator "$(XCHECK_NETLIST_SIM)"
 
@@ -28,13 +29,13 @@ xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --bench tests/xcheck/xcheck_tb.sv --top xcheck_tb --sources $(XCHECK_RTL) \
 	  $(addprefix --replace ,$(XCHECK_REPLACE)) \
 	  $(addprefix --model ,$(XCHECK_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv) --cycles $(XCHECK_CYCLES) \
-	  --simulator "$(XCHECK_SIM)" --work $(BUILD)/xcheck/rtl
+	  --simulator "$(XCHECK_SIM)" --work $(XCHECK_WORK)/rtl
 
 xcheck-chan-netlist:
 	$(PYTHON) scripts/xcheck.py --bench tests/xcheck/xcheck_chan_tb.sv --top xcheck_chan_tb \
-	  --netlist $(XCHECK_CHAN_NETLIST) $(XCHECK_NETLIST_FLAGS) --work $(BUILD)/xcheck/wdb_chan
+	  --netlist $(XCHECK_CHAN_NETLIST) $(XCHECK_NETLIST_FLAGS) --work $(XCHECK_WORK)/wdb_chan
 
 xcheck-top-netlist:
 	$(PYTHON) scripts/xcheck.py --bench tests/xcheck/xcheck_tb.sv --top xcheck_tb \
 	  --netlist $(XCHECK_TOP_NETLIST) --netlist $(XCHECK_CHAN_NETLIST) $(XCHECK_NETLIST_FLAGS) \
-	  --work $(BUILD)/xcheck/opuwo_wdb
+	  --work $(XCHECK_WORK)/opuwo_wdb
