@@ -1,8 +1,14 @@
 # Hand-off views of both levels for chip integration
 
+# Release 1.1 is the changed partition in the top's 1.0 layout, whose GDS is
+# merged again with it. Its scan chains are 1.0's, so their stitch log is the
+# one of 1.0's placement. make handoff-1.0 builds 1.0's views instead.
+HANDOFF_RELEASE ?= 1.1
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan
+HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan_eco
 HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb
+HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb_eco/6_final.gds
+HANDOFF_CHAN_STITCH_LOG ?= $(BUILD)/flow/wdb_chan/3_place.log
 TIMER ?= sta
 
 HANDOFF_CHAN = $(HANDOFF_DIR)/wdb_chan
@@ -24,8 +30,12 @@ HANDOFF_SESSION_FILES = $(foreach design,wdb_chan opuwo_wdb,$(foreach mode,$(HAN
 	$(foreach kind,slow_fast typical flow_timing handoff_timing,$(HANDOFF_LOGS)/$(design).$(mode).$(kind))))
 .SECONDARY: $(HANDOFF_SESSION_FILES)
 
-.PHONY: handoff handoff-chan handoff-top
+.PHONY: handoff handoff-chan handoff-top handoff-1.0
 handoff: handoff-chan handoff-top
+
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_RELEASE=1.0 HANDOFF_DIR=$(BUILD)/handoff_1_0 HANDOFF_CHAN_DIR=$(BUILD)/flow/wdb_chan \
+	  HANDOFF_TOP_GDS=$(BUILD)/flow/opuwo_wdb/6_final.gds
 handoff-chan: $(HANDOFF_CHAN)/MANIFEST
 handoff-top: $(HANDOFF_TOP)/MANIFEST
 
@@ -51,7 +61,7 @@ HANDOFF_COPY = @mkdir -p $(@D) && cp $< $@ && echo "handoff: copied $< to $@"
 $(HANDOFF_CHAN)/wdb_chan.gds: $(HANDOFF_CHAN_DIR)/6_final.gds
 	$(HANDOFF_COPY)
 
-$(HANDOFF_TOP)/opuwo_wdb.gds: $(HANDOFF_TOP_DIR)/6_final.gds
+$(HANDOFF_TOP)/opuwo_wdb.gds: $(HANDOFF_TOP_GDS)
 	$(HANDOFF_COPY)
 
 $(HANDOFF_CHAN)/wdb_chan.lef: $(HANDOFF_CHAN_DIR)/wdb_chan.lef
@@ -86,18 +96,18 @@ $(HANDOFF_TOP)/wdb_chan.v: $(HANDOFF_CHAN)/wdb_chan.v
 # Trace the scan chains and hold them to the stitch logs
 HANDOFF_SCAN = $(PYTHON) scripts/handoff_scan.py $(addprefix --lef ,$(LAYOUT_LEFS))
 
-$(HANDOFF_CHAN)/scan_chains.csv: scripts/handoff_scan.py $(HANDOFF_CHAN)/wdb_chan.v $(HANDOFF_CHAN_DIR)/3_place.log
+$(HANDOFF_CHAN)/scan_chains.csv: scripts/handoff_scan.py $(HANDOFF_CHAN)/wdb_chan.v $(HANDOFF_CHAN_STITCH_LOG)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(HANDOFF_SCAN) $(HANDOFF_CHAN)/wdb_chan.v --top wdb_chan --chains 8 \
-	  --stitch-log wdb_chan=$(HANDOFF_CHAN_DIR)/3_place.log --output $@ > $(HANDOFF_LOGS)/wdb_chan.scan.log 2>&1 \
+	  --stitch-log wdb_chan=$(HANDOFF_CHAN_STITCH_LOG) --output $@ > $(HANDOFF_LOGS)/wdb_chan.scan.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/wdb_chan.scan.log; rm -f $@; exit 1; }
 	@tail -2 $(HANDOFF_LOGS)/wdb_chan.scan.log
 
 $(HANDOFF_TOP)/scan_chains.csv: scripts/handoff_scan.py $(HANDOFF_TOP)/wdb_chan.v $(HANDOFF_TOP)/opuwo_wdb.v \
-		$(HANDOFF_CHAN_DIR)/3_place.log $(HANDOFF_TOP_DIR)/3_place.log
+		$(HANDOFF_CHAN_STITCH_LOG) $(HANDOFF_TOP_DIR)/3_place.log
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(HANDOFF_SCAN) $(HANDOFF_TOP)/wdb_chan.v $(HANDOFF_TOP)/opuwo_wdb.v --top opuwo_wdb --chains 40 \
-	  --stitch-log wdb_chan=$(HANDOFF_CHAN_DIR)/3_place.log --stitch-log opuwo_wdb=$(HANDOFF_TOP_DIR)/3_place.log \
+	  --stitch-log wdb_chan=$(HANDOFF_CHAN_STITCH_LOG) --stitch-log opuwo_wdb=$(HANDOFF_TOP_DIR)/3_place.log \
 	  --output $@ > $(HANDOFF_LOGS)/opuwo_wdb.scan.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/opuwo_wdb.scan.log; rm -f $@; exit 1; }
 	@tail -3 $(HANDOFF_LOGS)/opuwo_wdb.scan.log
@@ -224,10 +234,11 @@ $(HANDOFF_LOGS)/opuwo_wdb.smoke: scripts/handoff_smoke.tcl scripts/handoff_smoke
 # List each folder's files once its checks pass
 $(HANDOFF_CHAN)/MANIFEST: scripts/handoff_manifest.py $(addprefix $(HANDOFF_CHAN)/,$(CHAN_HANDOFF_FILES)) \
 		$(HANDOFF_LOGS)/wdb_chan.pins FORCE
-	@$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --design wdb_chan --layout $(HANDOFF_CHAN_DIR) \
-	  --target handoff-chan $(CHAN_HANDOFF_FILES)
+	@$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --design wdb_chan --release $(HANDOFF_RELEASE) \
+	  --layout $(HANDOFF_CHAN_DIR) --target handoff-chan $(CHAN_HANDOFF_FILES)
 
 $(HANDOFF_TOP)/MANIFEST: scripts/handoff_manifest.py $(addprefix $(HANDOFF_TOP)/,$(TOP_HANDOFF_FILES)) \
 		$(HANDOFF_LOGS)/opuwo_wdb.pins $(HANDOFF_LOGS)/opuwo_wdb.smoke FORCE
-	@$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --design opuwo_wdb --layout $(HANDOFF_TOP_DIR) \
-	  --layout $(HANDOFF_CHAN_DIR) --target handoff-top $(TOP_HANDOFF_FILES)
+	@$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --design opuwo_wdb --release $(HANDOFF_RELEASE) \
+	  --layout $(HANDOFF_TOP_DIR) --layout $(HANDOFF_CHAN_DIR) --gds $(HANDOFF_TOP_GDS) \
+	  --target handoff-top $(TOP_HANDOFF_FILES)

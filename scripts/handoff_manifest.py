@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--layout", action="append", required=True, help="final layout folder used")
     parser.add_argument("--target", required=True, help="make target that builds the whole folder")
+    parser.add_argument("--release", required=True, help="release that the views belong to")
+    parser.add_argument("--gds", help="GDS of the folder's design, where it is not the layout folder's")
     args = parser.parse_args()
 
     # Every file listed, nothing else
@@ -54,13 +56,15 @@ def main():
               for column in range(4)]
 
     with open(os.path.join(args.folder, "MANIFEST"), "w") as output:
-        output.write(f"Hand-off of {args.design}\n\n")
+        output.write(f"Hand-off of {args.design}, release {args.release}\n\n")
         output.write(f"Commit     {commit} ({state})\n")
         output.write(f"Layouts    {' '.join(args.layout)}\n")
+        if args.gds:
+            output.write(f"GDS        {args.gds}\n")
         output.write(f"Built by   make {args.target}, each file also by make with its path as the target\n\n")
         for row in [("File", "Bytes", "SHA-256", "Make target")] + rows:
             output.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-    print(f"manifest: {args.folder}/MANIFEST lists {len(rows)} files at {commit[:12]} ({state})")
+    print(f"manifest: {args.folder}/MANIFEST lists {len(rows)} files of release {args.release} at {commit[:12]} ({state})")
 
 
 if __name__ == "__main__":
