@@ -119,8 +119,9 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 # Debian packages that the checks use beyond the installed tools
 # The protocol models need the model checker rumur, and the top's sign-off runs
 # the message model for one planted fault, so make signoff and make release
-# install it first on a machine that lacks it.
-PACKAGES := rumur
+# install it first on a machine that lacks it. The 1.1 change is applied to a
+# copy of the sources with patch.
+PACKAGES := rumur patch
 .PHONY: packages
 packages:
 	@missing=""; for package in $(PACKAGES); do \
