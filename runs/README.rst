@@ -44,6 +44,8 @@ The records named in the last column, by their titles, hold the paths, the diagn
    29   opuwo_wdb     sign-off      +97.2 ps    0          +9.6 ps   0         pass   38,813    Clean-clone sign-off
    30   wdb_chan      release       +12.1 ps    0          +10.0 ps  0         pass   36,523    Release 1.0
    31   opuwo_wdb     release       +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.0
+   32   wdb_chan      1.1 change    +12.1 ps    0          +10.0 ps  0         pass   36,529    CRC start value change
+   33   opuwo_wdb     1.1 change    +97.2 ps    0          +9.6 ps   0         pass   38,813    CRC start value change
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -89,3 +91,11 @@ clean clone of it: the whole sign-offs of its ``make signoff`` and then the
 release bars of ``make release``, all at SIGNOFF PASS on layouts equal to
 those of rows 28 and 29. Their figures are the same in both runs and equal
 to the record's, and the testbench's SRAM read check is in them.
+
+Rows 32 and 33 are the whole sign-offs of the release 1.1 change
+configurations in the development build (commit 9b1ec16 with the record
+and documents of the change uncommitted), on the partition that the change
+stage made from the layouts of rows 30 and 31 and on the top's layout of row
+31, merged again with it. Both ended SIGNOFF PASS with ``--record``, which
+added their rows to ``runs/signoff.csv``. The top's cells are its own, as in
+the rows above; each of its four partitions holds 36,529.

@@ -20,6 +20,27 @@ opuwo_wdb,setup_slack_ns,0.097193
 opuwo_wdb,synth_cells,21915
 opuwo_wdb,timed_endpoints,36200
 opuwo_wdb,wire_length_um,309276
+opuwo_wdb_eco,bench_channel_drain_gbps,32
+opuwo_wdb_eco,bench_ingress_gbps,128
+opuwo_wdb_eco,bench_ingress_latency_ch0_cycles,5
+opuwo_wdb_eco,bench_ingress_latency_ch1_cycles,4
+opuwo_wdb_eco,bench_ingress_latency_ch2_cycles,4
+opuwo_wdb_eco,bench_ingress_latency_ch3_cycles,5
+opuwo_wdb_eco,bench_ingress_latency_cycles,5
+opuwo_wdb_eco,bench_launch_latency_cycles,5
+opuwo_wdb_eco,cell_area_um2,4909.32
+opuwo_wdb_eco,core_area_um2,70029
+opuwo_wdb_eco,die_area_um2,71640.7
+opuwo_wdb_eco,excepted_endpoints,672
+opuwo_wdb_eco,exceptions,10
+opuwo_wdb_eco,hold_slack_ns,0.00963
+opuwo_wdb_eco,max_delays_ns,1
+opuwo_wdb_eco,period_ns,1
+opuwo_wdb_eco,power_mw,368.437
+opuwo_wdb_eco,setup_slack_ns,0.097193
+opuwo_wdb_eco,synth_cells,21915
+opuwo_wdb_eco,timed_endpoints,36200
+opuwo_wdb_eco,wire_length_um,309276
 wdb_chan,bench_channel_drain_gbps,32
 wdb_chan,bench_ingress_gbps,128
 wdb_chan,bench_ingress_latency_ch0_cycles,5
@@ -40,3 +61,23 @@ wdb_chan,setup_slack_ns,0.012144
 wdb_chan,synth_cells,27720
 wdb_chan,timed_endpoints,31544
 wdb_chan,wire_length_um,398905
+wdb_chan_eco,bench_channel_drain_gbps,32
+wdb_chan_eco,bench_ingress_gbps,128
+wdb_chan_eco,bench_ingress_latency_ch0_cycles,5
+wdb_chan_eco,bench_ingress_latency_ch1_cycles,4
+wdb_chan_eco,bench_ingress_latency_ch2_cycles,4
+wdb_chan_eco,bench_ingress_latency_ch3_cycles,5
+wdb_chan_eco,bench_ingress_latency_cycles,5
+wdb_chan_eco,bench_launch_latency_cycles,5
+wdb_chan_eco,cell_area_um2,5324.53
+wdb_chan_eco,core_area_um2,12921.8
+wdb_chan_eco,die_area_um2,13419.7
+wdb_chan_eco,excepted_endpoints,8
+wdb_chan_eco,exceptions,4
+wdb_chan_eco,hold_slack_ns,0.010019
+wdb_chan_eco,period_ns,1
+wdb_chan_eco,power_mw,87.3885
+wdb_chan_eco,setup_slack_ns,0.012144
+wdb_chan_eco,synth_cells,27399
+wdb_chan_eco,timed_endpoints,31544
+wdb_chan_eco,wire_length_um,398907

@@ -65,7 +65,7 @@ global_route -start_incremental
 
 # Insert an inverter in front of each register's data pin
 # The inverter drives the register from a new net, and the old net now ends at
-# the inverter. Each inverter starts on its register's data pin and is then
+# the inverter. Each inverter starts on its register's place and is then
 # moved to the nearest free sites.
 set inverter_cell INVx1_ASAP7_75t_R
 set master [[ord::get_db] findMaster $inverter_cell]
