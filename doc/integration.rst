@@ -320,3 +320,48 @@ figures below, and no port's slack differed by more than 0.001 ps.
    ``opuwo_wdb``  func    94.83        10.26       3,116
    ``opuwo_wdb``  shift   126.23       10.26       3,116
    =============  ======  ===========  ==========  =======
+
+Release 1.1
+===========
+
+Release 1.1 changes one thing: each burst's CRC-8 starts from 0xFF instead
+of 0x00 (*Opuwo-WDB interface*, section CRC-8). A burst of all zeros then
+carries a CRC of 0xF5, so a write path stuck at zero no longer passes the
+memory's check. Each CRC of 1.1 is the CRC of 1.0 over the same burst with
+0xF5 added, so a PHY or memory model that checks the CRC needs the new start
+value, and nothing else in its checker changes.
+
+Nothing changed at the pins. The ports, their positions, the registers, the
+latency and the throughput are those of 1.0, and both abstracts (LEF) are
+equal byte for byte to 1.0's. The change was made on 1.0's routed partition,
+which gained one inverter in front of six of the eight CRC registers, and the
+top's routed layout was not rebuilt (*CRC start value change* in
+``runs/``).
+
+.. table:: Hand-off files of release 1.1 against 1.0
+
+   =================================================  ======================================================================================
+   Files                                              Change
+   =================================================  ======================================================================================
+   ``opuwo_wdb.gds``                                  Replace. The four partitions are merged in again.
+   ``opuwo_wdb_C.lib``                                Replace. Written again on the partition's new views; the arcs change by rounding only.
+   ``wdb_chan.gds``, ``wdb_chan.v``                   Replace, in both folders. Six inverters and their nets are added.
+   ``wdb_chan_C.spef``, ``wdb_chan_C.lib``            Replace. The partition's own extraction and timing views.
+   ``wdb_chan.func.sdc``, ``wdb_chan.shift.sdc``      Same constraints and latencies; only the layout folder named in the header differs.
+   ``opuwo_wdb.lef``, ``wdb_chan.lef``                Unchanged, byte for byte.
+   ``opuwo_wdb.v``, ``opuwo_wdb_C.spef``              Unchanged, byte for byte.
+   ``opuwo_wdb.func.sdc``, ``opuwo_wdb.shift.sdc``    Unchanged, byte for byte.
+   ``scan_chains.csv``, ``sdc_check.txt`` of the top  Unchanged, byte for byte.
+   =================================================  ======================================================================================
+
+The partition's timing at its ports did not move. In flat timing of both
+levels with the changed partition in all four placements, every port check
+keeps the same margin to its budget as in 1.0 to 0.01 ps, the least being
+29.8 ps, and the worst flat slack stays +13.2 ps of setup at SS and +10.3 ps
+of hold at FF. The partition's timing views at SS and FF differ from 1.0's
+by at most 0.11 ps in any arc, a rounding of the new extraction. The clock
+latencies in the table above are unchanged.
+
+``make handoff`` builds the views of 1.1, and each ``MANIFEST`` names the
+release and the commit. ``make handoff-1.0`` still builds those of 1.0 into
+``build/handoff_1_0``.

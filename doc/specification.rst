@@ -481,7 +481,9 @@ hundred cells, most of them hold and repair buffers, with each change of the
 layout flow, and rebuilds of one commit are equal cell for cell. These counts leave out taps and
 fill, which the tables list apart. The cell limits are the specification's
 limits for each level, which sign-off applies to the synthesized netlist, and
-the planned size does not change them.
+the planned size does not change them. Release 1.1 adds six inverters to each
+partition (36,529 cells, 184,929 in the block), and its tables here stay
+those of 1.0.
 
 You get the counts with ``make counts-placed``. It reads each final layout
 with the netlist it was built from and writes the counts by unit and role to
