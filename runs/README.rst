@@ -46,6 +46,12 @@ The records named in the last column, by their titles, hold the paths, the diagn
    31   opuwo_wdb     release       +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.0
    32   wdb_chan      1.1 change    +12.1 ps    0          +10.0 ps  0         pass   36,529    CRC start value change
    33   opuwo_wdb     1.1 change    +97.2 ps    0          +9.6 ps   0         pass   38,813    CRC start value change
+   34   wdb_chan      sign-off      +12.1 ps    0          +10.0 ps  0         pass   36,523    Release 1.1
+   35   opuwo_wdb     sign-off      +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.1
+   36   wdb_chan      1.1 change    +12.1 ps    0          +10.0 ps  0         pass   36,529    Release 1.1
+   37   opuwo_wdb     1.1 change    +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.1
+   38   wdb_chan      1.1 release   +12.1 ps    0          +10.0 ps  0         pass   36,529    Release 1.1
+   39   opuwo_wdb     1.1 release   +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.1
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -93,9 +99,15 @@ those of rows 28 and 29. Their figures are the same in both runs and equal
 to the record's, and the testbench's SRAM read check is in them.
 
 Rows 32 and 33 are the whole sign-offs of the release 1.1 change
-configurations in the development build (commit 9b1ec16 with the record
-and documents of the change uncommitted), on the partition that the change
+configurations in the development build (commit 9b1ec16 with the top's
+change configuration and the record as commit 38b69d8 has them), on the partition that the change
 stage made from the layouts of rows 30 and 31 and on the top's layout of row
 31, merged again with it. Both ended SIGNOFF PASS with ``--record``, which
 added their rows to ``runs/signoff.csv``. The top's cells are its own, as in
 the rows above; each of its four partitions holds 36,529.
+
+Rows 34 to 39 are release 1.1 (commit d620c9b), from one clean clone of it:
+the four whole sign-offs of its ``make signoff``, 1.0's configurations first
+on layouts equal to those of rows 30 and 31, and then the release bars of
+the two change configurations in ``make release``. All ended SIGNOFF PASS
+with the figures of rows 30 to 33.
