@@ -142,13 +142,13 @@ Sign-off's ``equiv`` check proves the changed partition's netlist against the
 synthesis of the patched RTL: 6,675 of 6,675 registers' next states, the
 eight CRC registers among them. ``make eco-equiv-chan`` proves the final
 netlist of the changed partition (without fill and taps) equal to the
-patched RTL itself (``Verdict: EQUIVALENT``), with the scan outputs taken off
-and ``scan_en`` held at 0. These two proofs cover the CRC registers in full.
+patched RTL itself, with the scan outputs taken off and ``scan_en`` held at
+0, and the proof was complete. These two proofs cover the CRC registers in full.
 Sign-off's ``rtl`` check, as in 1.0, leaves 9 of its 22,363 compare points to
 random runs, the ``check_crc_q`` bits among them, so it does not cover them
 in full. ``make eco-equiv-released`` proves 1.0's partition against the
-patched RTL and fails (``Verdict: NOT-EQUIVALENT``, first difference at
-``phy_wrdata[322]``), which shows that the proof sees the change.
+patched RTL and fails, with its first difference at ``phy_wrdata[322]``,
+which shows that the proof sees the change.
 
 The testbench sees the change
 =============================

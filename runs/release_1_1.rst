@@ -44,14 +44,14 @@ of continuous integration ran beside it for its first 19 minutes.
    check targets: 0 failed
    pin order: doc/pin_order.rst matches the final layouts
    32 passed in 1.05s
-   Verdict: EQUIVALENT (exit 0)
    signoff: all four configurations SIGNOFF PASS, own checks passed
 
 Each own check ran twice, first on the 1.0 layouts and then on the changed
 partition (scan shift on both final netlists, the four-state run of the
 patched RTL and netlists, flat timing with the changed partition in all four
 placements, the targets and the pin order), and the change's model tests and
-equivalence proof ran once. The rebuilt 1.0 layouts and the changed
+equivalence proof ran once. The proof of the changed partition against the
+patched RTL was complete. The rebuilt 1.0 layouts and the changed
 partition's DEF, abstract and timing views equal those of the development
 build byte for byte, and the clone's working tree stayed clean. The record
 check compared every recorded figure of all four configurations within its
