@@ -28,7 +28,6 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
-include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top
@@ -104,7 +103,6 @@ coverage:
 .PHONY: power-sources
 power-sources: $(TOP_DIR)/2_pdn.def
 	$(PYTHON) scripts/power_sources.py --def $< --config signoff/opuwo_wdb.toml
-	$(PYTHON) scripts/power_sources.py --def $< --config signoff/opuwo_wdb_eco.toml
 
 # Constraints of each level against its limits
 # The partition is judged once placed: its scan_out false path matches no path
@@ -119,9 +117,8 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 # Debian packages that the checks use beyond the installed tools
 # The protocol models need the model checker rumur, and the top's sign-off runs
 # the message model for one planted fault, so make signoff and make release
-# install it first on a machine that lacks it. The 1.1 change is applied to a
-# copy of the sources with patch.
-PACKAGES := rumur patch
+# install it first on a machine that lacks it.
+PACKAGES := rumur
 .PHONY: packages
 packages:
 	@missing=""; for package in $(PACKAGES); do \
@@ -136,24 +133,21 @@ packages:
 	{ tail -20 /tmp/opuwo-packages.log; echo "packages: could not install$$missing"; exit 1; }
 
 # Sign-off from the committed files
-# make signoff rebuilds both levels of 1.0 to GDS with their views, pictures
-# and cell counts, then makes the 1.1 change on those layouts. It runs the
-# whole sign-off of the four configurations one at a time, 1.0 first and the
-# partition ahead of the top, and then the project's own checks on the 1.0
-# layouts and on the changed ones. Every step runs, and the target fails if any
-# of them fails or a verdict is not SIGNOFF PASS.
-SIGNOFF_LEVELS = wdb_chan opuwo_wdb wdb_chan_eco opuwo_wdb_eco
+# make signoff rebuilds both levels to GDS with their views, pictures and cell
+# counts, runs the whole sign-off of both configurations one at a time, the
+# partition ahead of the top, and then the project's own checks on the final
+# layouts. Every step runs, and the target fails if any of them fails or a
+# verdict is not SIGNOFF PASS.
+SIGNOFF_LEVELS = wdb_chan opuwo_wdb
 .PHONY: signoff results signoff-all own-checks pin-order-check
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) packages || status=1; \
 	$(MAKE) results || status=1; \
-	$(MAKE) eco-results || status=1; \
 	$(MAKE) signoff-all || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: all four configurations SIGNOFF PASS, own checks passed"; \
+	if [ $$status = 0 ]; then echo "signoff: both configurations SIGNOFF PASS, own checks passed"; \
 	else echo "signoff: FAIL, see the steps above"; fi; exit $$status
 
 results:
@@ -174,9 +168,7 @@ signoff-all:
 # Each level runs into a folder of its own, so that the sign-off reports of
 # make signoff stay beside it. Nothing may be open at a release, and a release
 # compares its figures with the committed record, so it writes none itself.
-# Release 1.1 is the change's two configurations; RELEASE_LEVELS="wdb_chan
-# opuwo_wdb" runs the bars of 1.0.
-RELEASE_LEVELS ?= wdb_chan_eco opuwo_wdb_eco
+RELEASE_LEVELS ?= wdb_chan opuwo_wdb
 .PHONY: release
 release: packages
 	@mkdir -p $(BUILD)/release
@@ -215,10 +207,8 @@ unit:
 .PHONY: ci model-tests unit mutants coverage
 ci:
 	$(MAKE) model-tests
-	$(MAKE) eco-model-tests
 	$(MAKE) unit
 	$(MAKE) bench
-	$(MAKE) eco-bench
 	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) ci-place

@@ -75,7 +75,10 @@ def steer(address):
 
 # CRC-8
 
-def crc8(data, crc=0):
+CRC_START = 0xFF
+
+
+def crc8(data, crc=CRC_START):
     for byte in data:
         crc ^= byte
         for _ in range(8):

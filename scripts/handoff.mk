@@ -1,13 +1,12 @@
 # Hand-off views of both levels for chip integration
 
-# Release 1.1 is the changed partition in the top's 1.0 layout, whose GDS is
-# merged again with it. Its scan chains are 1.0's, so their stitch log is the
-# one of 1.0's placement. make handoff-1.0 builds 1.0's views instead.
-HANDOFF_RELEASE ?= 1.1
+# The views are built from the final layouts of both levels. The scan chains
+# are stitched in placement, so their stitch log is the placement stage's.
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan_eco
+HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan
 HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb
-HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb_eco/6_final.gds
+HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb/6_final.gds
 HANDOFF_CHAN_STITCH_LOG ?= $(BUILD)/flow/wdb_chan/3_place.log
 TIMER ?= sta
 
@@ -30,12 +29,9 @@ HANDOFF_SESSION_FILES = $(foreach design,wdb_chan opuwo_wdb,$(foreach mode,$(HAN
 	$(foreach kind,slow_fast typical flow_timing handoff_timing,$(HANDOFF_LOGS)/$(design).$(mode).$(kind))))
 .SECONDARY: $(HANDOFF_SESSION_FILES)
 
-.PHONY: handoff handoff-chan handoff-top handoff-1.0
+.PHONY: handoff handoff-chan handoff-top
 handoff: handoff-chan handoff-top
 
-handoff-1.0:
-	$(MAKE) handoff HANDOFF_RELEASE=1.0 HANDOFF_DIR=$(BUILD)/handoff_1_0 HANDOFF_CHAN_DIR=$(BUILD)/flow/wdb_chan \
-	  HANDOFF_TOP_GDS=$(BUILD)/flow/opuwo_wdb/6_final.gds
 handoff-chan: $(HANDOFF_CHAN)/MANIFEST
 handoff-top: $(HANDOFF_TOP)/MANIFEST
 

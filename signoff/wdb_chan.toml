@@ -163,3 +163,7 @@ fails = "bench:run/test=config,seed=8"
 [[fault]]
 patch = "tests/faults/dr18_free_line_launched.patch"
 fails = "bench:run/test=reset_core,seed=6"
+
+[[fault]]
+patch = "tests/faults/crc_zero_start.patch"
+fails = "bench:run/test=random,seed=1"
