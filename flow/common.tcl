@@ -115,12 +115,31 @@ proc read_flow_constraints {{sdc ""}} {
 proc check_timing_setup {} {
   report_worst_slack -max
   tee -variable findings {check_setup -verbose}
-  set findings [string trim $findings]
+
+  # Pass the spare flops, whose clocks are tied low on purpose
+  # check_setup lists their clock pins as unclocked. Any other pin under that
+  # warning, or any other warning, still fails.
+  set spares 0
+  set kept {}
+  set spare_list 0
+  foreach line [split [string trim $findings] \n] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      set spare_list 1
+      continue
+    }
+    if {$spare_list && [regexp {^\s+spare_\d+_flop/CLK$} $line]} {
+      incr spares
+      continue
+    }
+    set spare_list 0
+    lappend kept $line
+  }
+  set findings [string trim [join $kept \n]]
   if {$findings ne ""} {
     puts $findings
     error "timing setup: constraints leave gaps, first: [lindex [split $findings \n] 0]"
   }
-  puts "timing setup: every endpoint constrained, no unclocked register, no loop"
+  puts "timing setup: every endpoint constrained, no unclocked register but $spares spare flop clock pins, no loop"
 }
 
 # Count a macro's signal pin shapes that miss the routing tracks of their layer
@@ -361,6 +380,171 @@ proc report_stage_timing {stage} {
   report_tns
   report_worst_slack -max
   report_worst_slack -min
+}
+
+# Give the input port buffers the delay that hold asks of them
+# An input budget's minimum of 0 leaves each port register short of its hold
+# by up to 30 ps, which hold repair mends with a chain of small cells behind
+# the port buffer. The port buffer itself becomes the next slower delay cell
+# instead, one step at a time, while hold at FF is under the margin and setup
+# at SS keeps its margin.
+proc size_input_buffers_for_hold {delay_cells hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set counts [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set step [lsearch -exact $delay_cells [[$buffer getMaster] getName]]
+    if {$step < 0 || [$buffer isDoNotTouch]} {
+      continue
+    }
+    set output "[$buffer getName]/Y"
+    while {$step + 1 < [llength $delay_cells] && [get_property [get_pins $output] slack_min] < $hold_margin} {
+      set master [[$buffer getMaster] getName]
+      $buffer swapMaster [$db findMaster [lindex $delay_cells [expr {$step + 1}]]]
+      if {[get_property [get_pins $output] slack_max] < $setup_margin} {
+        $buffer swapMaster [$db findMaster $master]
+        break
+      }
+      incr step
+    }
+    dict incr counts [[$buffer getMaster] getName]
+  }
+  dict for {master count} $counts {
+    puts "port buffers: $count inputs on $master"
+  }
+}
+
+# Place spare cell groups evenly over a region
+# Each group holds the cells of spare_cells and one tie cell that holds all
+# their inputs low, the flop's clock and data among them, so that no spare
+# loads the clock tree or floats. Outputs stay open. Groups go on a grid of
+# group_count points over the region (in um), skipping points on a macro, its
+# halo or a blockage, and are legalized, then fixed and kept as they are.
+proc place_spare_groups {region group_count spare_cells tie_cell halo} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $region x_low y_low x_high y_high
+  set width [expr {$x_high - $x_low}]
+  set height [expr {$y_high - $y_low}]
+
+  # Macro boxes with their halos, and blockages
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $halo * $dbu}] [expr {[$box yMin] - $halo * $dbu}] \
+        [expr {[$box xMax] + $halo * $dbu}] [expr {[$box yMax] + $halo * $dbu}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Find the finest even grid with enough free points
+  # Points on keep-outs are dropped, so the grid grows until group_count
+  # points are left.
+  for {set points $group_count} {$points < 4 * $group_count} {incr points} {
+    set columns [expr {max(1, round(sqrt($points * $width / $height)))}]
+    set rows [expr {int(ceil($points / double($columns)))}]
+    set free {}
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {round(($x_low + ($column + 0.5) * $width / $columns) * $dbu)}]
+        set y [expr {round(($y_low + ($row + 0.5) * $height / $rows) * $dbu)}]
+        set blocked 0
+        foreach box $keepouts {
+          lassign $box left bottom right top
+          if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            set blocked 1
+          }
+        }
+        if {!$blocked} {
+          lappend free [list $x $y]
+        }
+      }
+    }
+    if {[llength $free] >= $group_count} {
+      break
+    }
+  }
+
+  set groups 0
+  set cells 0
+  foreach point $free {
+    lassign $point x y
+    if {$groups >= $group_count} {
+      break
+    }
+
+    # Create the group's tie cell and spares side by side
+    set tie [odb::dbInst_create $block [$db findMaster $tie_cell] spare_${groups}_tie]
+    set tie_net [odb::dbNet_create $block spare_${groups}_low]
+    [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $tie_net
+    set offset 0
+    set members [list $tie]
+    foreach {role master} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${groups}_$role]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend members $inst
+    }
+    foreach inst $members {
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+      set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+      incr cells
+    }
+    incr groups
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "spares: $groups groups of [expr {[llength $spare_cells] / 2}] cells and a tie, $cells cells in all"
+}
+
+# Write the endpoints that hold repair will pad
+# One line an endpoint under the margin at either corner, with its startpoint
+# and slack in ps, so that the added hold cells can be traced to their cause.
+proc write_hold_endpoints {stage margin} {
+  global results_dir
+  set report_dir $results_dir/reports
+  file mkdir $report_dir
+  set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
+  set output [open $report_dir/${stage}_hold_endpoints.tsv w]
+  foreach path_end $ends {
+    puts $output [format "%s\t%s\t%.2f" [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack]]
+  }
+  close $output
+  puts "hold endpoints: [llength $ends] under $margin ps before repair, see $report_dir/${stage}_hold_endpoints.tsv"
+}
+
+# Measure a pin's clock arrival, midway between early and late
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "clock tree: no rising clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
 # Round a length up or down to a grid

@@ -35,7 +35,10 @@ ADDED = [
 SYNTHESIZED = ["registers", "clock_gates", "logic", "ties"]
 ROLES = SYNTHESIZED + [role for role, _ in ADDED]
 COLUMNS = ["layout", "unit", "synthesized", "removed", "resized", "placed"] + ROLES + \
-          ["hb_cells", "srams", "blocks", "taps", "fill"]
+          ["hb_cells", "spare_cells", "srams", "blocks", "taps", "fill"]
+
+# Spare cell groups, counted apart from the placed cells
+SPARE = re.compile(r"spare_\d+_\w+$")
 
 
 class CountError(Exception):
@@ -225,6 +228,9 @@ def count(label, def_path, netlist_path, outputs, blocks):
         if master in blocks:
             tallies["(own)"]["blocks"] += 1
             continue
+        if SPARE.match(name) and name not in cells:
+            tallies["(added)"]["spare_cells"] += 1
+            continue
         if master not in outputs:
             unknown.append(f"{name} ({master})")
             continue
@@ -258,7 +264,8 @@ def count(label, def_path, netlist_path, outputs, blocks):
     if kept + added != total["placed"]:
         raise CountError(f"{def_path}: {kept} kept and {added} added cells, but {total['placed']} placed")
     print(f"cell_counts_placed: {label}: {total['placed']} placed standard cells ({total['synthesized']} synthesized, "
-          f"{total['removed']} removed, {added} added), {total['taps']} taps, {total['fill']} fill", file=sys.stderr)
+          f"{total['removed']} removed, {added} added), {total['spare_cells']} spare cells, {total['taps']} taps, "
+          f"{total['fill']} fill", file=sys.stderr)
 
     order = sorted(unit for unit in tallies if unit != "(added)")
     rows = []

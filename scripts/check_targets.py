@@ -42,6 +42,17 @@ LINK_PINS = ["cs_offer_valid", "cs_offer", "cs_offer_ready", "cs_launch_valid", 
 SPINE_ORDER = ["nw0_*", "clocks and resets", "apb_*", "nw1_*"]
 CLOCKS_AND_RESETS = ["clk", "rst_n", "apb_pclk", "apb_presetn"]
 
+# Area and power recovery of release 1.2, against release 1.1's layouts
+BLOCK_CELL_LIMIT = 172000
+HOLD_CELL_LIMITS = {"partition": 1970, "top": 2857}
+SLVT_RECOVERY = {"partition": 100.0 * 7631 / 36529, "top": 100.0 * 872 / 38813}
+TIE_LIMIT = 80
+TIE_FANOUT = 20
+SPARE_SHARE = (0.8, 1.5)
+HOLD_CELL = re.compile(r"hold\d+$")
+SPARE_CELL = re.compile(r"spare_\d+_\w+$")
+TIE_MASTERS = ("TIEHI", "TIELO")
+
 # A bus is listed in pieces where two neighboring bits are farther apart than this
 BUS_GAP = 5.0
 
@@ -210,6 +221,57 @@ def check_slvt(report, name, cells, slvt, unplaced=0):
     report.check(name, cells > 0 and percent <= SLVT_LIMIT,
                  "%d of %d standard cells SLVT, %.1f%%, at most %.0f%%%s" %
                  (slvt, cells, percent, SLVT_LIMIT, (", %d unplaced not counted" % unplaced) if unplaced else ""))
+
+
+def recovery_counts(design):
+    """Placed standard cells without spares, hold cells, spare cells and groups, SLVT cells."""
+    counts = {"cells": 0, "hold": 0, "spares": 0, "slvt": 0, "ties": []}
+    groups = set()
+    for name, entry in design.components.items():
+        if not is_standard_cell(entry["master"]) or entry["status"] == "UNPLACED":
+            continue
+        if SPARE_CELL.match(name):
+            counts["spares"] += 1
+            groups.add(name.split("_")[1])
+            continue
+        counts["cells"] += 1
+        counts["hold"] += bool(HOLD_CELL.match(name))
+        counts["slvt"] += fnmatch.fnmatchcase(entry["master"], SLVT_CELL)
+        if entry["master"].startswith(TIE_MASTERS):
+            counts["ties"].append(name)
+    counts["groups"] = len(groups)
+    return counts
+
+
+def check_recovery(report, level, counts):
+    limit = HOLD_CELL_LIMITS[level]
+    report.check("hold-cells", counts["cells"] > 0 and counts["hold"] <= limit,
+                 "%s: %d hold cells, at most %d" % (level, counts["hold"], limit))
+    percent = share(counts["slvt"], counts["cells"])
+    report.check("slvt-recovery", counts["cells"] > 0 and percent <= SLVT_RECOVERY[level] + 1e-9,
+                 "%s: %.2f%% SLVT without spares, at most %.2f%%" % (level, percent, SLVT_RECOVERY[level]))
+    spare_share = share(counts["spares"], counts["cells"])
+    report.check("spares", SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1],
+                 "%s: %d spare cells in %d groups, %.2f%% of %d cells, from %.1f%% to %.1f%%" %
+                 (level, counts["spares"], counts["groups"], spare_share, counts["cells"], SPARE_SHARE[0], SPARE_SHARE[1]))
+
+
+def tie_fanouts(path, ties):
+    """Loads of each tie cell's output net, from the DEF's nets."""
+    text = open(path).read()
+    section = section_of(text, "NETS")
+    wanted = set(ties)
+    fanouts = {}
+    for statement in section.split(";"):
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        names = [unescape(inst) for inst, _ in members]
+        drivers = [name for name in names if name in wanted]
+        if len(drivers) == 1:
+            fanouts[drivers[0]] = len(members) - 1
+    missing = sorted(wanted - set(fanouts))
+    if missing:
+        raise ValueError("%s: no net found for tie cell %s" % (path, missing[0]))
+    return fanouts
 
 
 def bands_from_settings(settings):
@@ -480,6 +542,28 @@ def partition_level(args, report):
     # Pin sides and order
     print("check targets: checking the pin order", flush=True)
     check_partition_pins(report, final, bands, supply)
+
+
+def recovery_level(args, report):
+    """Recovery targets of release 1.2 on both final layouts."""
+    print("check targets: counting cells", flush=True)
+    top = read_def(args.def_file)
+    partition = read_def(args.partition_def)
+    top_counts = recovery_counts(top)
+    chan_counts = recovery_counts(partition)
+    for level, counts in (("partition", chan_counts), ("top", top_counts)):
+        print("check targets: %s" % level, flush=True)
+        check_recovery(report, level, counts)
+    copies = sum(1 for entry in top.components.values() if entry["master"] == PARTITION_MASTER)
+    block = top_counts["cells"] + copies * chan_counts["cells"]
+    report.check("block-cells", copies == len(PARTITIONS) and block <= BLOCK_CELL_LIMIT,
+                 "%d placed standard cells without spares (%d of the top and %d placements of %d), at most %d" %
+                 (block, top_counts["cells"], copies, chan_counts["cells"], BLOCK_CELL_LIMIT))
+    fanouts = tie_fanouts(args.def_file, top_counts["ties"])
+    widest = max(fanouts.values()) if fanouts else 0
+    report.check("ties", len(fanouts) <= TIE_LIMIT and widest <= TIE_FANOUT,
+                 "%d tie cells at the top, at most %d, each driving at most %d pins (widest %d); the library gives "
+                 "tie cells no fanout or capacitance limit" % (len(fanouts), TIE_LIMIT, TIE_FANOUT, widest))
 
 
 # Top level
@@ -847,7 +931,7 @@ def write_pin_order(args):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["partition", "top", "pin-order"])
+    parser.add_argument("level", choices=["partition", "top", "recovery", "pin-order"])
     parser.add_argument("--def", dest="def_file", required=True,
                         help="final DEF of the level, the top's for pin-order")
     parser.add_argument("--start-def", help="partition DEF at the start of placement")
@@ -862,6 +946,7 @@ def main(argv=None):
 
     needed = {"partition": ["def_file", "start_def", "settings"],
               "top": ["def_file", "partition_def", "partition_settings", "abstract"],
+              "recovery": ["def_file", "partition_def"],
               "pin-order": ["def_file", "partition_def", "output"]}[args.level]
     report = Report()
     for key in needed:
@@ -887,6 +972,8 @@ def main(argv=None):
     try:
         if args.level == "partition":
             partition_level(args, report)
+        elif args.level == "recovery":
+            recovery_level(args, report)
         else:
             top_level(args, report)
     except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:

@@ -21,10 +21,13 @@ $(FLAT_SPEFS) $(FLAT_RESULTS): private FLOW_THREADS = $(FLAT_THREADS)
 .PHONY: flat-timing
 # Every port must keep FLAT_MARGIN under its budget, for the spread between
 # top layouts that the partition port budgets document allows.
+# The far partitions' registers must be clocked within FLAT_FAR_GAP of the
+# top's at both corners.
 FLAT_MARGIN ?= 20
+FLAT_FAR_GAP ?= 10
 flat-timing: $(FLAT_RESULTS) scripts/flat_timing_report.py
 	$(PYTHON) scripts/flat_timing_report.py --dir $(FLAT_DIR) --output $(FLAT_DIR)/summary.rst \
-	  --margin $(FLAT_MARGIN) --ports $(FLAT_DIR)/ports.tsv $(FLAT_SESSIONS)
+	  --margin $(FLAT_MARGIN) --far-gap $(FLAT_FAR_GAP) --ports $(FLAT_DIR)/ports.tsv $(FLAT_SESSIONS)
 
 # Extract each level from its final DEF
 # FLAT_CHAN_DIR and FLAT_TOP_DIR name the layouts, so that another partition

@@ -63,6 +63,9 @@ def main():
                         help="margin in ps that every port must keep under its budget")
     parser.add_argument("--spread", type=float, default=30.0,
                         help="largest spread in ps of the mean clock arrivals of the top and the partitions")
+    parser.add_argument("--far-gap", type=float, default=None,
+                        help="largest gap in ps between each far partition's mean clock arrival and the top's")
+    parser.add_argument("--far", nargs="+", default=["u_chan0", "u_chan3"], help="the far placements")
     parser.add_argument("--ports", help="file to write every port check's worst margin to")
     parser.add_argument("sessions", nargs="+", help="sessions such as slow_func")
     args = parser.parse_args()
@@ -139,6 +142,7 @@ def main():
     # Mean clock arrival
     body = []
     wide = []
+    far_wide = []
     for session in sessions:
         means = [value("clock", session, owner, "mean_arrival", "all") for owner in ["top"] + instances]
         known = [mean for mean in means if mean is not None]
@@ -149,6 +153,13 @@ def main():
             wide.append("%s spreads %.1f ps" % (session, spread))
         body.append([session_label(session)] + ["n/a" if mean is None else "%.1f" % mean for mean in means]
                     + ["n/a" if spread is None else "%.1f" % spread])
+        if args.far_gap is not None and means[0] is not None:
+            for name in args.far:
+                far_mean = value("clock", session, name, "mean_arrival", "all")
+                if far_mean is None:
+                    faults.append("%s lacks the mean clock arrival of %s" % (session, name))
+                elif abs(far_mean - means[0]) > args.far_gap:
+                    far_wide.append("%s %s %.1f ps from the top's" % (session, name, far_mean - means[0]))
     out.append(table(["Session", "Top"] + instances + ["Spread"], body))
 
     # Port budgets
@@ -204,15 +215,18 @@ def main():
                                                     row["check"]))
     slack_verdict = "PASS" if not negative and not faults else "FAIL"
     budget_verdict = "PASS" if not over and not faults else "FAIL"
-    clock_verdict = "PASS" if not wide and not faults else "FAIL"
+    clock_verdict = "PASS" if not wide and not far_wide and not faults else "FAIL"
     verdict = "PASS" if slack_verdict == budget_verdict == clock_verdict == "PASS" else "FAIL"
     lines = ["slack: %s, %d negative" % (slack_verdict, len(negative)),
              "budgets: %s, %d port checks with less than %.0f ps in some placement" %
              (budget_verdict, len(over), args.margin),
              "clock means: %s, %d sessions spread over %.0f ps" % (clock_verdict, len(wide), args.spread)]
+    if args.far_gap is not None:
+        lines.append("far partitions: %d means more than %.0f ps from the top's" % (len(far_wide), args.far_gap))
     lines += ["fault: %s" % fault for fault in faults]
     lines += ["negative: %s" % item for item in negative]
     lines += ["spread: %s" % item for item in wide]
+    lines += ["far: %s" % item for item in far_wide]
     lines.append("flat timing: %s" % verdict)
     out.append("\n".join(lines))
 

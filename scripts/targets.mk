@@ -20,7 +20,7 @@ define check_targets
 	@($(TARGETS_CHECK) $(2); echo $$? > $(TARGETS_DIR)/$(1).status) 2>&1 | tee $(TARGETS_DIR)/$(1).log
 endef
 
-# Both levels on their final layouts
+# Both levels on their final layouts, and the recovery targets of both
 # Neither target depends on the layouts, so that a check never starts the
 # flow. A missing layout fails the check instead.
 targets:
@@ -28,7 +28,8 @@ targets:
 	  --place-def $(TARGETS_CHAN_PLACE_DEF) --settings flow/wdb_chan/setup.tcl --lef-dir $(PLATFORM_LEF))
 	$(call check_targets,opuwo_wdb,top --def $(TARGETS_TOP_DEF) --partition-def $(TARGETS_CHAN_DEF) \
 	  --partition-settings flow/wdb_chan/setup.tcl --abstract $(TARGETS_ABSTRACT))
-	@status=0; for level in wdb_chan opuwo_wdb; do \
+	$(call check_targets,recovery,recovery --def $(TARGETS_TOP_DEF) --partition-def $(TARGETS_CHAN_DEF))
+	@status=0; for level in wdb_chan opuwo_wdb recovery; do \
 	  test "$$(cat $(TARGETS_DIR)/$$level.status)" = 0 || { echo "targets: $$level failed"; status=1; }; \
 	done; exit $$status
 

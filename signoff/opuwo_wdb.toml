@@ -80,6 +80,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Power and drop analysis
 # Each partition draws what its own sign-off found, SRAM estimates included.
+# Recovery goals of release 1.2
+# Cell area and power must come out below release 1.1's on the same workload,
+# as derived in the recovery's run record.
+[[goal]]
+figure = "cell_area_um2"
+max = 4909.0
+
+[[goal]]
+figure = "power_mw"
+max = 368.4
+
 [power]
 # Feed points, written by scripts/power_sources.py from the top's grid
 # (16 um pads, feed points of each rail 48 um apart)

@@ -32,6 +32,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 macro_mw.fakeregfile_64x64 = 2.5
 
+# Recovery goals of release 1.2
+# Cell area and power must come out below release 1.1's on the same workload,
+# as derived in the recovery's run record.
+[[goal]]
+figure = "cell_area_um2"
+max = 5324.0
+
+[[goal]]
+figure = "power_mw"
+max = 87.3
+
 # Partition port budgets, derived in the partition port budgets document
 [[timing.port]]
 name = ["rst_n"]

@@ -398,3 +398,59 @@ def test_bus_rows():
         pins["in_data[%d]" % k] = {"x": 0.0, "y": y, "layer": "M4"}
     names = [check_targets.run_name(run) for run in check_targets.pin_runs(pins, "east")]
     assert names == ["``ft_in_data[0:4]`` (mixed)", "``in_data[0:1]``", "``in_data[2:3]``"]
+
+
+# Recovery targets
+
+def recovery_defs(tmp_path, count=1000, hold=10, ties=2, tie_fanout=20, spares=1, slvt=0):
+    """A partition of count cells and a top of as many with four placements, ties and spare groups."""
+    def cells(prefix_hold):
+        components = [("hold%d" % k, "HB1xp67_ASAP7_75t_R", ("PLACED", 1.0, 1.0, "N")) for k in range(prefix_hold)]
+        components += [("cell%d" % k, "AND2x2_ASAP7_75t_SL" if k < slvt else "AND2x2_ASAP7_75t_R",
+                        ("PLACED", 1.0, 1.0, "N")) for k in range(count - prefix_hold - ties)]
+        for group in range(spares):
+            components += [("spare_%d_%s" % (group, role), master, ("FIXED", 2.0, 2.0, "N"))
+                           for role, master in [("tie", "TIELOx1_ASAP7_75t_R"), ("nand_0", "NAND2x1_ASAP7_75t_R"),
+                                                ("inv_0", "INVx2_ASAP7_75t_R"), ("flop", "DFFHQNx1_ASAP7_75t_R"),
+                                                ("buf", "BUFx4f_ASAP7_75t_R"), ("mux", "AO22x1_ASAP7_75t_R"),
+                                                ("nor_0", "NOR2x1_ASAP7_75t_R"), ("nand_1", "NAND2x1_ASAP7_75t_R"),
+                                                ("nor_1", "NOR2x1_ASAP7_75t_R"), ("inv_1", "INVx2_ASAP7_75t_R")]]
+        return components
+
+    partition = tmp_path / "chan.def"
+    partition.write_text(def_text("wdb_chan", (20.0, 20.0), components=cells(hold)))
+    top_cells = cells(hold) + [("u_chan%d" % k, "wdb_chan", ("FIXED", 30.0 * k, 0.0, "N")) for k in range(4)]
+    top_cells += [("tie%d" % k, "TIELOx1_ASAP7_75t_L", ("PLACED", 1.0, 1.0, "N")) for k in range(ties)]
+    text = def_text("opuwo_wdb", (200.0, 20.0), components=top_cells)
+    nets = ["    - tied%d ( tie%d L ) %s + USE SIGNAL ;" % (k, k, " ".join("( u_chan0 ft_in_data[%d] )" % (k * 30 + n)
+                                                                      for n in range(tie_fanout)))
+            for k in range(ties)]
+    text = text.replace("NETS 0 ;\nEND NETS", "NETS %d ;\n%s\nEND NETS" % (ties, "\n".join(nets)))
+    top = tmp_path / "top.def"
+    top.write_text(text)
+    return ["recovery", "--def", str(top), "--partition-def", str(partition)]
+
+
+def test_recovery_passes(tmp_path, capsys):
+    status, output = run(recovery_defs(tmp_path), capsys)
+    assert status == 0, failed(output)
+    assert "10 spare cells in 1 groups, 1.00% of 1000 cells" in output
+    assert "4992 placed standard cells without spares" in output
+
+
+def test_recovery_faults_fail(tmp_path, capsys):
+    status, output = run(recovery_defs(tmp_path, count=4000, hold=3000, tie_fanout=21, spares=0, slvt=300), capsys)
+    assert status == 1
+    assert failed(output) == ["hold-cells", "slvt-recovery", "spares", "ties"]
+
+
+def test_recovery_block_over_limit_fails(tmp_path, capsys):
+    argv = recovery_defs(tmp_path)
+    monkey = check_targets.BLOCK_CELL_LIMIT
+    check_targets.BLOCK_CELL_LIMIT = 4991
+    try:
+        status, output = run(argv, capsys)
+    finally:
+        check_targets.BLOCK_CELL_LIMIT = monkey
+    assert status == 1
+    assert failed(output) == ["block-cells"]

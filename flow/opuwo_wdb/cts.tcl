@@ -94,15 +94,6 @@ set ::clock_tree_built 1
 set_wire_rc -signal -layer $trunk_wire_layer
 estimate_parasitics -placement
 
-# Measure a pin's clock arrival, midway between early and late
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
-  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-    error "clock tree: no rising clk arrival at $pin"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 # Read a partition view's mean clock arrival inside the partition
 proc inside_arrival {corner} {
   global partition_dir
@@ -189,8 +180,7 @@ proc worst_gap {gaps {shift {slow 0 fast 0}}} {
   return $worst
 }
 
-# Put in the first delay buffer on the side that the mean gap names, and take
-# its delay at each corner as the step of the next ones
+# Delay the side that the mean gap names
 set register_delays 0
 set trunk_delays 0
 set gaps [tree_gaps]
@@ -201,24 +191,42 @@ dict for {key gap} $gaps {
 if {abs($mean) >= $clock_delay_step / 2.0} {
   set side [expr {$mean > 0 ? "register" : "trunk"}]
   set load_pins [expr {$side eq "register" ? $register_roots : "clock_trunk_root/A"}]
-  set step {}
-  for {set count 0} {$count < 2 * $clock_delay_limit} {incr count} {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $load_pins] \
-      -buffer_name ${side}_clock_delay -net_name ${side}_clock_delay
-    incr ${side}_delays
+  lassign [split [lindex $load_pins 0] /] first_load first_pin
+
+  # Choose the delay cell by the gaps that its steps would leave
+  # A delay cell's delay grows from FF to SS by 1.6 times (SLVT) to 2 times
+  # (RVT), and the two trees differ in that ratio. One cell of each flavor is
+  # tried in place, and the flavor whose steps leave the smallest worst gap at
+  # both corners is taken for all of them.
+  insert_buffer -buffer_cell [lindex $tree_delay_cells 0] -load_pins [get_pins $load_pins] \
+    -buffer_name ${side}_clock_delay -net_name ${side}_clock_delay
+  set delay [[[[[$block findInst $first_load] findITerm $first_pin] getNet] getFirstOutput] getInst]
+  set best ""
+  foreach cell $tree_delay_cells {
+    $delay swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
-    set new_gaps [tree_gaps]
-    if {$step eq ""} {
-      set step [dict create]
-      foreach corner {slow fast} {
-        dict set step $corner [expr {[dict get $gaps $corner,u_chan0] - [dict get $new_gaps $corner,u_chan0]}]
+    set trial [tree_gaps]
+    set cell_step [dict create]
+    foreach corner {slow fast} {
+      dict set cell_step $corner [expr {[dict get $gaps $corner,u_chan0] - [dict get $trial $corner,u_chan0]}]
+    }
+    for {set steps 1} {$steps < 2 * $clock_delay_limit} {incr steps} {
+      set shift [dict map {corner corner_delay} $cell_step {expr {$steps * $corner_delay}}]
+      set worst [worst_gap $gaps $shift]
+      if {$best eq "" || $worst < $best_worst} {
+        lassign [list $cell $steps $worst] best best_steps best_worst
       }
     }
-    set gaps $new_gaps
-    if {[worst_gap $gaps $step] >= [worst_gap $gaps]} {
-      break
-    }
   }
+  $delay swapMaster [[ord::get_db] findMaster $best]
+  set ${side}_delays 1
+  for {set count 1} {$count < $best_steps} {incr count} {
+    insert_buffer -buffer_cell $best -load_pins [get_pins $load_pins] \
+      -buffer_name ${side}_clock_delay -net_name ${side}_clock_delay
+    incr ${side}_delays
+  }
+  estimate_parasitics -placement
+  puts [format "clock tree: %s delay cells, %d of them, foretold worst gap %.1f ps" $best $best_steps $best_worst]
 }
 puts "clock tree: $register_delays delay buffers in front of the register tree, $trunk_delays in front of the trunk"
 report_balance
@@ -233,7 +241,9 @@ report_clock_skew
 
 # Repair setup, then hold with a margin for flat timing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+size_input_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
+write_hold_endpoints 4_cts $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement
 connect_supplies
 

@@ -95,10 +95,106 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $kept link and alert input wires kept to their port buffers"
 
+# Keep the buffers from scan_in to the partitions' chain starts
+# The functional constraints hold scan_in at 0, so timing repair shrank these
+# buffers as it did scan_out's, and a far partition's chain start then came
+# early enough to need a negative minimum in the shift budget. Every net from
+# the port through buffers alone stays as repair_design left it.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] == 0 || [llength [lsearch -all -inline -not -regexp \
+        [lmap inst $buffers {[$inst getMaster] getName}] {^(BUF|HB|INV)}]] > 0} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach buffer $buffers {
+      $buffer setDoNotTouch 1
+      incr kept
+      lappend nets [[$buffer findITerm Y] getNet]
+    }
+  }
+}
+puts "scan: $kept buffers kept on the paths from scan_in"
+
+# Share the ties of the far partitions' unused inputs
+# repair_design gives every tied pin of a block a tie cell of its own, 1,230
+# on the far partitions' ft_in_* pins. The pins of each partition edge are
+# taken in order along it, tie_fanout at a time, and each group keeps one tie
+# cell, placed at its middle pin. The library gives tie cells no fanout or
+# capacitance limit, so tie_fanout and the span it gives bound the load.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [$load getAvgXY] found x y
+  dict lappend groups [list [[$load getInst] getName] [[$inst getMaster] getName] $x] [list $y $inst $load]
+}
+set removed 0
+set ties 0
+dict for {key members} $groups {
+  lassign $key partition master x
+  set members [lsort -integer -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
+    set group [lrange $members $first [expr {$first + $tie_fanout - 1}]]
+    lassign [lindex $group [expr {[llength $group] / 2}]] middle_y keeper
+    set net [[lindex [lmap iterm [$keeper getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    foreach member $group {
+      lassign $member y inst load
+      if {$inst eq $keeper} {
+        continue
+      }
+      set old_net [$load getNet]
+      $load disconnect
+      $load connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old_net
+      incr removed
+    }
+    $keeper setLocation $x $middle_y
+    $net setDoNotTouch 1
+    $keeper setDoNotTouch 1
+    incr ties
+  }
+}
+detailed_placement
+puts "ties: $removed tie cells removed, $ties kept for the partitions' tied pins"
+
 # Repair setup on the placed wires, then legalize again
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Spread the spare cells over the spine
+# About 1% of the top's own cells, between the near partitions.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spine_west [expr {[[[$block findInst u_chan1] getBBox] xMax] / double($dbu) + $partition_halo}]
+set spine_east [expr {[[[$block findInst u_chan2] getBBox] xMin] / double($dbu) - $partition_halo}]
+place_spare_groups [list $spine_west [expr {[$core yMin] / double($dbu)}] $spine_east [expr {[$core yMax] / double($dbu)}]] \
+  $spare_group_count $spare_cells $spare_tie $partition_halo
 
 # Join the new cells' supply pins
 connect_supplies

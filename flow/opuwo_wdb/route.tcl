@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 report_worst_slack -max
 report_worst_slack -min
+write_hold_endpoints 5_2_route $hold_margin
 run_hook route_repair $platform_dir/rcx_patterns.rules $setup_margin $hold_margin $slew_margin $cap_margin
 report_stage_timing 5_2_route
 

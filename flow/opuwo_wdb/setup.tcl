@@ -68,11 +68,21 @@ set scan_delay_count 2
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
+set port_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+  HB4xp67_ASAP7_75t_R}
+set tie_fanout 20
 set slew_margin 10
 set cap_margin 10
 # A second top for the port budgets' spread between layouts is placed at
 # another density (FLOW_PLACE_DENSITY), in a build folder of its own.
 set place_density [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.6}]
+
+# Spare cells
+set spare_cells {nand_0 NAND2x1_ASAP7_75t_R nand_1 NAND2x1_ASAP7_75t_R nor_0 NOR2x1_ASAP7_75t_R \
+  nor_1 NOR2x1_ASAP7_75t_R inv_0 INVx2_ASAP7_75t_R inv_1 INVx2_ASAP7_75t_R buf BUFx4f_ASAP7_75t_R \
+  mux AO22x1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group_count 30
 
 # Clock tree and hold
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -82,6 +92,7 @@ set trunk_edge_offset 2.0
 set trunk_wire_layer M6
 set clock_max_skew 30
 set clock_delay_cell BUFx4f_ASAP7_75t_R
+set tree_delay_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_delay_step 20
 set clock_delay_limit 8
 set hold_margin 10

@@ -11,137 +11,95 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the clock net
-# The tree builder would give the SRAMs a macro tree of their own, clocked well
-# before the registers, and hold repair would then pad every SRAM input. They
-# are hung on the register tree once it is built.
-set sram_clock_pins {}
+# The tree builder would give the SRAMs a macro tree of their own, with a lead
+# on the registers that nothing sets. Each SRAM gets a buffer on the register
+# tree once that is built.
+set sram_clocks {}
+set sram_pin_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set pins {}
   foreach pin_name $sram_clock_pin_names {
     set iterm [$inst findITerm $pin_name]
     if {[$iterm getNet] eq "NULL"} {
       error "clock tree: [$inst getName]/$pin_name has no net"
     }
-    lappend sram_clock_pins $iterm
+    lappend pins $iterm
     $iterm disconnect
+    incr sram_pin_count
   }
+  lappend sram_clocks $inst $pins
 }
-puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
+puts "clock tree: $sram_pin_count SRAM clock pins taken off the clock net"
 
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   {*}[run_hook cts_options $clock_max_skew]
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 
-# Find the leaf nets of the register tree
-# A leaf net is driven by a tree buffer, drives registers and no other tree
-# buffer, and reaches the clock port through buffers and inverters alone, so no
-# clock gate stands in its way.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+# Clock the SRAMs ahead of the registers that write them
+# The SRAM's view asks 50 ps of hold at every corner, and on a leaf of the
+# register tree, as before, an SRAM was clocked up to 60 ps after the
+# registers, so its write inputs took chains of hold cells. The SRAMs get a
+# branch of their own off the tree's root net instead: one buffer at the
+# middle of their clock pins drives one buffer beside each SRAM, which drives
+# its two clock pins. The branch has two levels where the register tree has
+# more, so the SRAMs lead the registers, and the read path gains as much. The
+# root net takes one more load only. Nine loads on it, one for each SRAM, put
+# 27 ps on every register's latency at SS.
+set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+set dbu [$block getDbUnitsPerMicron]
+set sum_x 0
+set sum_y 0
+foreach {inst pins} $sram_clocks {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
 }
+set sram_count [expr {[llength $sram_clocks] / 2}]
 
-proc ungated_leaf {net} {
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      # A net that also feeds tree buffers would delay their whole branch
-      return 0
-    }
-  }
-  if {[net_driver $net] eq "" || $registers == 0} {
-    return 0
-  }
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
+proc clock_buffer {name x y input_net} {
+  global block clock_root_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
 }
-
-# Each leaf is placed at the middle of its registers rather than at its
-# driver, so that an SRAM pin joins the registers nearest to it and the leaf's
-# wire does not grow by the way to it.
-set leaves {}
-foreach net [$block getNets] {
-  if {[string match clknet* [$net getName]] && [ungated_leaf $net]} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-    }
-    lappend leaves [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+set branch_net [clock_buffer clkbuf_sram_root [expr {$sum_x / $sram_count}] [expr {$sum_y / $sram_count}] $root_net]
+set count 0
+foreach {inst pins} $sram_clocks {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set offset [expr {[$inst getOrient] eq "MY" ? round(2 * $dbu) : -round(2 * $dbu)}]
+  set output [clock_buffer clkbuf_sram_$count [expr {$pin_x + $offset}] $pin_y $branch_net]
+  foreach iterm $pins {
+    $iterm connect $output
   }
+  incr count
 }
-puts "clock tree: [llength $leaves] ungated leaf nets"
-if {[llength $leaves] == 0} {
-  error "clock tree: no ungated leaf net found for the SRAMs"
-}
+puts "clock tree: $count SRAMs on a branch of [$root_net getName]"
+detailed_placement
+connect_supplies
 
-# Hang each SRAM clock pin on the nearest leaf net
-# Every leaf takes at most one SRAM pin, and only a leaf of at most
-# sram_leaf_registers registers, so that no leaf's slew grows by much. An SRAM
-# pin on the largest leaf (37 registers) took its far registers to 61.3 ps of
-# clock slew at TT, over the 60 ps limit.
-set used {}
-foreach iterm $sram_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y registers
-    if {[dict exists $used [$net getName]] || $registers > $sram_leaf_registers} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# Report each SRAM's lead on the registers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival clk $corner]
+  foreach {inst pins} $sram_clocks {
+    foreach iterm $pins {
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      puts [format "clock tree: %s %s %.1f ps, %.1f ps ahead of the registers" $corner $pin \
+        [pin_arrival $pin $corner] [expr {$mean - [pin_arrival $pin $corner]}]]
     }
   }
-  if {$best eq ""} {
-    error "clock tree: too few leaf nets for the SRAM clock pins"
-  }
-  dict set used [$best getName] 1
-  $iterm connect $best
-
-  # Drive the leaf with the largest tree buffer
-  # An SRAM clock pin (25 fF) loads a leaf as much as fifty registers do, which
-  # left one leaf over the clock slew limit.
-  set driver [[net_driver $best] getInst]
-  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
-    $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-  }
-  puts [format "clock tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Read the constraints again against the built tree
@@ -154,7 +112,9 @@ report_clock_skew
 
 # Repair setup, then hold with a margin for flat timing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+size_input_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
+write_hold_endpoints 4_cts $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement
 
 # Join the new cells' supply pins

@@ -41,6 +41,13 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
+# Spread the spare cells over the core
+# About 1% of the cells, for metal-only fixes later.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+place_spare_groups [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
+  $spare_group_count $spare_cells $spare_tie $sram_halo
+
 # Join the new cells' supply pins
 connect_supplies
 

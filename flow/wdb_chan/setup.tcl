@@ -67,16 +67,24 @@ set scan_delay_count 2
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
+set port_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+  HB4xp67_ASAP7_75t_R}
 set slew_margin 10
 set cap_margin 10
 set place_density 0.62
+
+# Spare cells
+set spare_cells {nand_0 NAND2x1_ASAP7_75t_R nand_1 NAND2x1_ASAP7_75t_R nor_0 NOR2x1_ASAP7_75t_R \
+  nor_1 NOR2x1_ASAP7_75t_R inv_0 INVx2_ASAP7_75t_R inv_1 INVx2_ASAP7_75t_R buf BUFx4f_ASAP7_75t_R \
+  mux AO22x1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group_count 33
 
 # Clock tree and hold
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set sram_clock_pin_names {wclk rclk}
-set sram_leaf_registers 28
 set hold_margin 10
 set setup_margin 10
 
