@@ -18,6 +18,13 @@ proc hook_cts_options {max_skew} {
   return [list -max_skew $max_skew]
 }
 
+# Pad only the ends that miss the hold margin
+# The repair otherwise also pads ends that meet the margin narrowly, which
+# took over 1,400 hold cells at one partition stage for 553 ends under it.
+proc hook_hold_options {} {
+  return [list -hold_missed_only]
+}
+
 # Count the violations that the detailed route left
 # The router's own check runs without routing anything and writes every
 # violation, opens included, to the report.
@@ -39,6 +46,6 @@ proc hook_route_check {report} {
 # round that loses, so that paths that grew in detailed routing are mended.
 proc hook_route_repair {rules setup_margin hold_margin slew_margin cap_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args [hook_hold_options] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
