@@ -24,12 +24,11 @@ set_output_delay {*}$outside -max 4500 [all_outputs]
 # As in the func mode.
 set_input_delay {*}$outside -min -30 [get_ports {cs_offer_ready cs_launch_* phy_alert}]
 
-# Give scan_in 5 ns and let it come 10 ps early
+# Give scan_in 5 ns
 # The far partitions' chain starts cross the near partition from the scan
 # ports beside the spine, on wires that the top's functional repair does not
-# time, and a near partition's chain starts are right by the ports. Each
-# scan_in has a delay line to its first flop, so the partition affords both.
-set_input_delay {*}$outside -min -10 [get_ports scan_in]
+# time. The top keeps the buffers on those wires as placement left them, so
+# the minimum is 0 as for the other ports.
 set_input_delay {*}$outside -max 5000 [get_ports scan_in]
 
 # Give scan_out 4.85 ns

@@ -384,3 +384,104 @@ figures in the run records named there.
        clock buffers apart.
      - ``make counts-placed`` (*Opuwo-WDB specification*, section Planned
        size).
+
+Recovery review
+===============
+
+The plan of the release 1.2 recovery (*Area and power recovery*, sections
+Causes and Plan) was read against the requirements and the specification
+alone, before the final layouts were judged. Each row gives the case, what the
+layouts do about it and the run or check that covers it.
+
+.. list-table:: Findings of the recovery review
+   :header-rows: 1
+   :widths: 6 15 29 8 22 20
+
+   * - ID
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR1
+     - Block count not derived
+     - From the plan's own figures the block comes to 171,015 to 173,867
+       cells, not 170,000, and the plan gave no hold count for its start.
+     - high
+     - The record gives run 40's counts and the final counts by role. The
+       block misses 172,000 by 447 cells, which is listed as pending.
+     - ``make targets`` (recovery ``block-cells``), ``make counts-placed``.
+   * - RR2
+     - Setup of SRAM inputs with an earlier SRAM clock
+     - Every ps that the SRAMs lead the registers comes off the setup of
+       the read address and enable and of the write inputs at SS.
+     - high
+     - The branch's lead is reported at both corners for every SRAM in the
+       clock tree log. At the clock tree stage the tightest SRAM input kept
+       292 ps of setup at SS before the change.
+     - Sign-off ``slack`` at SS in both modes (every SRAM input is an
+       endpoint); the clock tree stage's SRAM lead lines.
+   * - RR3
+     - SLVT share rises as RVT cells go
+     - Taking out RVT hold cells raises the SLVT share of what is left.
+     - high
+     - A power recovery pass before the partition's detailed route swaps
+       cells to higher thresholds where slack allows.
+     - ``make targets`` (recovery ``slvt-recovery`` at both levels).
+   * - RR4
+     - Ties of the spare groups
+     - Spare groups need tie cells too, and repair could split shared tie
+       nets again.
+     - high
+     - Each spare group has its own tie, counted with the spares, and the
+       shared tie nets and their cells are kept from repair once wired.
+     - ``make targets`` (recovery ``ties`` and ``spares``); sign-off
+       ``electrical``.
+   * - RR5
+     - Port delay cells do the work of hold cells
+     - A port buffer turned into a delay cell is not counted as a hold cell.
+     - high
+     - The record counts them apart, as port buffers, and gives the count of
+       each delay cell at both levels.
+     - The record's tables; ``scripts/added_cells.py``.
+   * - RR6
+     - Spare flops in timing checks
+     - A spare flop with its clock tied is an unclocked register, and the
+       flow's own check fails on any unclocked register.
+     - medium
+     - The flow's check passes only clock pins of spare flops, by name, and
+       still fails on any other unclocked pin. Spare flops are in no chain.
+     - The flow's timing setup check at every stage; sign-off ``clocks``,
+       ``constrained`` and ``structure``; ``make scan-shift-final``.
+   * - RR7
+     - Near partitions against the spine
+     - Balancing the far partitions at FF moves the near partitions early
+       against the spine, which costs hold on their outputs.
+     - medium
+     - Flat timing reports the mean arrival of all four placements and the
+       hold margin of every output budget.
+     - ``make flat-timing`` (``in_credit`` hold margin, listed as pending).
+   * - RR8
+     - Power not measured
+     - The plan assumes that power falls with the hold cells.
+     - medium
+     - Sign-off's power figure on the sustained workload is a goal at each
+       level, below release 1.1's.
+     - Sign-off ``goals`` (``power_mw``) at both levels.
+   * - RR9
+     - One delay cell per port within setup
+     - The worst partition port end needs about 60 ps at FF, which one delay
+       cell cannot give without breaking the setup of a late port.
+     - medium
+     - The port buffer steps up one delay cell at a time only while setup at
+       SS keeps its margin, and hold repair covers the rest.
+     - Sign-off ``slack``; the record's count of hold cells behind ports.
+   * - RR10
+     - Cause of the early ``scan_in``
+     - The far partitions' late clock at FF could be the cause, rather than
+       the shrunk buffers.
+     - low
+     - The scan_in buffers are kept and the far partitions are balanced, so
+       both causes are gone, and flat timing judges ``scan_in`` at a minimum
+       of 0.
+     - ``make flat-timing`` (shift sessions).

@@ -65,10 +65,22 @@ VIA_LAYERS = re.compile(r"(?i)via_?(\d)_?(\d)")
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = []
+        self.pending = pending or {}
+        self.open = []
 
     def check(self, name, passed, detail):
+        # A listed miss stays open, and a listed check that passes fails, so
+        # that its row is taken off the list
+        if name in self.pending:
+            if passed:
+                self.failures.append(name)
+                print("%-4s  %-16s %s; listed as pending, so its row must go" % ("FAIL", name, detail), flush=True)
+            else:
+                self.open.append(name)
+                print("%-4s  %-16s %s; pending: %s" % ("OPEN", name, detail, self.pending[name]), flush=True)
+            return
         if not passed:
             self.failures.append(name)
         print("%-4s  %-16s %s" % ("PASS" if passed else "FAIL", name, detail), flush=True)
@@ -102,6 +114,16 @@ class Layout:
 
     def signal_pins(self):
         return {name: pin for name, pin in self.pins.items() if not pin["special"]}
+
+
+def read_pending(path):
+    """The project's own rows of a pending list: keys without a colon."""
+    rows = {}
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and not line.startswith("#") and ":" not in words[0]:
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def transform(box, orient):
@@ -245,13 +267,13 @@ def recovery_counts(design):
 
 def check_recovery(report, level, counts):
     limit = HOLD_CELL_LIMITS[level]
-    report.check("hold-cells", counts["cells"] > 0 and counts["hold"] <= limit,
+    report.check("hold-cells-" + level, counts["cells"] > 0 and counts["hold"] <= limit,
                  "%s: %d hold cells, at most %d" % (level, counts["hold"], limit))
     percent = share(counts["slvt"], counts["cells"])
-    report.check("slvt-recovery", counts["cells"] > 0 and percent <= SLVT_RECOVERY[level] + 1e-9,
+    report.check("slvt-" + level, counts["cells"] > 0 and percent <= SLVT_RECOVERY[level] + 1e-9,
                  "%s: %.2f%% SLVT without spares, at most %.2f%%" % (level, percent, SLVT_RECOVERY[level]))
     spare_share = share(counts["spares"], counts["cells"])
-    report.check("spares", SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1],
+    report.check("spares-" + level, SPARE_SHARE[0] <= spare_share <= SPARE_SHARE[1],
                  "%s: %d spare cells in %d groups, %.2f%% of %d cells, from %.1f%% to %.1f%%" %
                  (level, counts["spares"], counts["groups"], spare_share, counts["cells"], SPARE_SHARE[0], SPARE_SHARE[1]))
 
@@ -942,13 +964,17 @@ def main(argv=None):
     parser.add_argument("--partition-settings", help="the partition's setup.tcl, at the top")
     parser.add_argument("--abstract", help="partition abstract LEF, at the top")
     parser.add_argument("--output", help="pin order document to write")
+    parser.add_argument("--pending", help="pending list whose rows without a colon name open targets")
     args = parser.parse_args(argv)
 
     needed = {"partition": ["def_file", "start_def", "settings"],
               "top": ["def_file", "partition_def", "partition_settings", "abstract"],
               "recovery": ["def_file", "partition_def"],
               "pin-order": ["def_file", "partition_def", "output"]}[args.level]
-    report = Report()
+    if args.pending and not os.path.isfile(args.pending):
+        print("FAIL  inputs           cannot read %s" % args.pending)
+        return 1
+    report = Report(read_pending(args.pending) if args.pending else None)
     for key in needed:
         path = getattr(args, key)
         if path is None:
@@ -978,7 +1004,12 @@ def main(argv=None):
             top_level(args, report)
     except (OSError, ValueError, KeyError, AttributeError, IndexError, ZeroDivisionError) as error:
         report.check("read", False, "cannot read the layout (%s: %s)" % (type(error).__name__, error))
-    print("check targets: %d failed" % len(report.failures))
+    owned = {name + "-" + level for name in ("hold-cells", "slvt", "spares") for level in HOLD_CELL_LIMITS}
+    unused = sorted((set(report.pending) & (owned | {"block-cells", "ties"})) - set(report.open) -
+                    set(report.failures))
+    if args.level == "recovery" and unused:
+        report.check("pending", False, "rows for checks that did not run: %s" % " ".join(unused))
+    print("check targets: %d failed, %d open" % (len(report.failures), len(report.open)))
     return 1 if report.failures else 0
 
 

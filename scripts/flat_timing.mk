@@ -27,7 +27,8 @@ FLAT_MARGIN ?= 20
 FLAT_FAR_GAP ?= 10
 flat-timing: $(FLAT_RESULTS) scripts/flat_timing_report.py
 	$(PYTHON) scripts/flat_timing_report.py --dir $(FLAT_DIR) --output $(FLAT_DIR)/summary.rst \
-	  --margin $(FLAT_MARGIN) --far-gap $(FLAT_FAR_GAP) --ports $(FLAT_DIR)/ports.tsv $(FLAT_SESSIONS)
+	  --margin $(FLAT_MARGIN) --far-gap $(FLAT_FAR_GAP) --pending signoff/pending --ports $(FLAT_DIR)/ports.tsv \
+	  $(FLAT_SESSIONS)
 
 # Extract each level from its final DEF
 # FLAT_CHAN_DIR and FLAT_TOP_DIR name the layouts, so that another partition

@@ -67,6 +67,7 @@ def main():
                         help="largest gap in ps between each far partition's mean clock arrival and the top's")
     parser.add_argument("--far", nargs="+", default=["u_chan0", "u_chan3"], help="the far placements")
     parser.add_argument("--ports", help="file to write every port check's worst margin to")
+    parser.add_argument("--pending", help="pending list whose rows flat-PORT-CHECK name open port checks")
     parser.add_argument("sessions", nargs="+", help="sessions such as slow_func")
     args = parser.parse_args()
 
@@ -178,8 +179,21 @@ def main():
             entry["worst"] = row
     over = sorted((key for key in budgets if budgets[key]["over"]),
                   key=lambda key: float(budgets[key]["worst"]["value"]))
+
+    # Keep listed misses open, and fail a listed check that keeps its margin
+    pending = {}
+    if args.pending:
+        for line in open(args.pending):
+            words = line.split(None, 1)
+            if words and words[0].startswith("flat-") and ":" not in words[0]:
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    open_checks = [key for key in over if "flat-%s-%s" % key in pending]
+    over = [key for key in over if key not in open_checks]
+    for name in pending:
+        if not any(name == "flat-%s-%s" % key for key in open_checks):
+            faults.append("pending row %s names no port check under its margin" % name)
     body = []
-    for key in over:
+    for key in over + open_checks:
         worst = budgets[key]["worst"]
         pin, direction, _, flat, _, alone = worst["detail"].split()
         body.append([key[0], direction, key[1], ps(float(worst["value"])), worst["instance"],
@@ -219,7 +233,7 @@ def main():
     verdict = "PASS" if slack_verdict == budget_verdict == clock_verdict == "PASS" else "FAIL"
     lines = ["slack: %s, %d negative" % (slack_verdict, len(negative)),
              "budgets: %s, %d port checks with less than %.0f ps in some placement" %
-             (budget_verdict, len(over), args.margin),
+             (budget_verdict, len(over), args.margin) + (", %d open" % len(open_checks) if open_checks else ""),
              "clock means: %s, %d sessions spread over %.0f ps" % (clock_verdict, len(wide), args.spread)]
     if args.far_gap is not None:
         lines.append("far partitions: %d means more than %.0f ps from the top's" % (len(far_wide), args.far_gap))

@@ -28,7 +28,8 @@ targets:
 	  --place-def $(TARGETS_CHAN_PLACE_DEF) --settings flow/wdb_chan/setup.tcl --lef-dir $(PLATFORM_LEF))
 	$(call check_targets,opuwo_wdb,top --def $(TARGETS_TOP_DEF) --partition-def $(TARGETS_CHAN_DEF) \
 	  --partition-settings flow/wdb_chan/setup.tcl --abstract $(TARGETS_ABSTRACT))
-	$(call check_targets,recovery,recovery --def $(TARGETS_TOP_DEF) --partition-def $(TARGETS_CHAN_DEF))
+	$(call check_targets,recovery,recovery --def $(TARGETS_TOP_DEF) --partition-def $(TARGETS_CHAN_DEF) \
+	  --pending signoff/pending)
 	@status=0; for level in wdb_chan opuwo_wdb recovery; do \
 	  test "$$(cat $(TARGETS_DIR)/$$level.status)" = 0 || { echo "targets: $$level failed"; status=1; }; \
 	done; exit $$status

@@ -441,7 +441,8 @@ def test_recovery_passes(tmp_path, capsys):
 def test_recovery_faults_fail(tmp_path, capsys):
     status, output = run(recovery_defs(tmp_path, count=4000, hold=3000, tie_fanout=21, spares=0, slvt=300), capsys)
     assert status == 1
-    assert failed(output) == ["hold-cells", "slvt-recovery", "spares", "ties"]
+    assert failed(output) == ["hold-cells-partition", "hold-cells-top", "slvt-top", "spares-partition",
+                              "spares-top", "ties"]
 
 
 def test_recovery_block_over_limit_fails(tmp_path, capsys):
@@ -454,3 +455,19 @@ def test_recovery_block_over_limit_fails(tmp_path, capsys):
         check_targets.BLOCK_CELL_LIMIT = monkey
     assert status == 1
     assert failed(output) == ["block-cells"]
+
+
+def test_recovery_pending_miss_stays_open(tmp_path, capsys):
+    pending = tmp_path / "pending"
+    pending.write_text("wdb_chan:record   a row of sign-off's own\nspares-partition   none\nspares-top   none\n")
+    status, output = run(recovery_defs(tmp_path, spares=0) + ["--pending", str(pending)], capsys)
+    assert status == 0, failed(output)
+    assert "OPEN  spares-top" in output
+
+
+def test_recovery_pending_row_that_passes_fails(tmp_path, capsys):
+    pending = tmp_path / "pending"
+    pending.write_text("spares-top   no spare cells yet\n")
+    status, output = run(recovery_defs(tmp_path) + ["--pending", str(pending)], capsys)
+    assert status == 1
+    assert failed(output) == ["spares-top"]

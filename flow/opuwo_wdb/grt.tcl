@@ -43,12 +43,6 @@ buffer_held_inputs $port_buffer [lsort -unique [lmap chain $scan_chains {lindex 
 repair_timing -setup
 write_hold_endpoints 5_1_grt $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
-
-# Give the slack left for power
-# Cells off the critical paths become smaller or of a higher threshold
-# voltage, within both margins. This is the last repair before the detailed
-# route, so the route's own repair sees its result.
-repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
