@@ -495,8 +495,11 @@ def main():
             if flop in on_chain:
                 failures.append(f"{flop} is on chains {on_chain[flop]} and {chain.index}")
             on_chain[flop] = chain.index
-    off_chain = [flop for flop in level.flops if flop not in on_chain]
-    say(f"{len(level.flops)} flops in the netlist, {len(on_chain)} reached from the scan outputs")
+    # Leave out the spare flops, which have no scan input and a tied clock
+    spares = [flop for flop in level.flops if flop not in on_chain and re.fullmatch(r"(.+[./])?spare_\d+_flop", flop)]
+    off_chain = [flop for flop in level.flops if flop not in on_chain and flop not in spares]
+    say(f"{len(level.flops)} flops in the netlist, {len(on_chain)} reached from the scan outputs, "
+        f"{len(spares)} spare flops")
     say(f"{sum(chain.buffers for chain in level.chains.values())} buffers and inverters on the chains")
     if off_chain:
         failures.append(f"{len(off_chain)} flops are on no chain, first {off_chain[0]}")
