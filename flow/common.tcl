@@ -382,13 +382,13 @@ proc report_stage_timing {stage} {
   report_worst_slack -min
 }
 
-# Give the input port buffers the delay that hold asks of them
+# Give the port buffers the delay that hold asks of them
 # An input budget's minimum of 0 leaves each port register short of its hold
 # by up to 30 ps, which hold repair mends with a chain of small cells behind
 # the port buffer. The port buffer itself becomes the next slower delay cell
 # instead, one step at a time, while hold at FF is under the margin and setup
 # at SS keeps its margin.
-proc size_input_buffers_for_hold {delay_cells hold_margin setup_margin} {
+proc size_port_buffers_for_hold {delay_cells hold_margin setup_margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set counts [dict create]

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/balance.tcl
 load_stage 3_place
 read_flow_constraints
 set_flow_dont_use
@@ -78,6 +79,17 @@ foreach {name iterm} $partition_clock_pins {
   set driver_x [expr {$x < $trunk_x ? $spine_west + $trunk_edge_offset : $spine_east - $trunk_edge_offset}]
   set driver_y [expr {$trunk_y + (($row % 2) ? 1 : -1) * (1 + $row / 2) * $row_height}]
   set pin_net [trunk_buffer clock_trunk_$name $driver_x $driver_y $trunk_net]
+
+  # Repeat a far pin's clock in the channel beside it
+  # The far pin's 140 um wire left its clock edge slow, which made the far
+  # partition's own tree about 7 ps slower at FF than its view states, so
+  # flat timing saw the far partitions 10.6 ps after the spine where the
+  # balance saw 3.9.
+  if {[lsearch -exact $near_partitions $name] < 0} {
+    set side [expr {$x < $trunk_x ? 1 : -1}]
+    set pin_net [trunk_buffer clock_trunk_${name}_repeater [expr {$x + $side * $trunk_repeater_offset}] \
+      [expr {$y / double($dbu)}] $pin_net]
+  }
   $iterm connect $pin_net
   incr row
 }
@@ -94,29 +106,6 @@ set ::clock_tree_built 1
 set_wire_rc -signal -layer $trunk_wire_layer
 estimate_parasitics -placement
 
-# Read a partition view's mean clock arrival inside the partition
-proc inside_arrival {corner} {
-  global partition_dir
-  set input [open $partition_dir/wdb_chan_$corner.clock]
-  set inside [string trim [read $input]]
-  close $input
-  return $inside
-}
-
-# Compare each partition's registers with the spine's
-proc report_balance {} {
-  global partitions
-  foreach corner {slow fast} {
-    set inside [inside_arrival $corner]
-    set top_mean [mean_clock_arrival clk $corner]
-    foreach {name orient} $partitions {
-      set arrival [pin_arrival $name/clk $corner]
-      puts [format "clock tree: %s %s pin %.1f + %.1f inside = %.1f ps, spine's registers %.1f ps, gap %.1f ps" \
-        $corner $name $arrival $inside [expr {$arrival + $inside}] $top_mean \
-        [expr {$top_mean - $arrival - $inside}]]
-    }
-  }
-}
 report_balance
 
 # Delay the near pins to the far ones
@@ -158,27 +147,6 @@ foreach {name orient} $partitions {
 # partitions smaller. On the mean gap alone the far partitions were left
 # 25 ps after the spine at FF, and the top then put hold cells on their link
 # inputs.
-proc tree_gap {name corner} {
-  expr {[pin_arrival $name/clk $corner] + [inside_arrival $corner] - [mean_clock_arrival clk $corner]}
-}
-proc tree_gaps {} {
-  global partitions
-  set gaps {}
-  foreach corner {slow fast} {
-    foreach {name orient} $partitions {
-      dict set gaps $corner,$name [tree_gap $name $corner]
-    }
-  }
-  return $gaps
-}
-proc worst_gap {gaps {shift {slow 0 fast 0}}} {
-  set worst 0
-  dict for {key gap} $gaps {
-    set corner [lindex [split $key ,] 0]
-    set worst [expr {max($worst, abs($gap - [dict get $shift $corner]))}]
-  }
-  return $worst
-}
 
 # Delay the side that the mean gap names
 set register_delays 0
@@ -241,7 +209,7 @@ report_clock_skew
 
 # Repair setup, then hold with a margin for flat timing
 repair_timing -setup
-size_input_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
+size_port_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
 write_hold_endpoints 4_cts $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement

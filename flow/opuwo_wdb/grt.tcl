@@ -41,6 +41,40 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # limit. Put in at placement, such a buffer drove the whole long wire.
 buffer_held_inputs $port_buffer [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]]
 repair_timing -setup
+
+# Give the port buffers back the delay that setup repair took
+# Setup repair on the global routes made many of them fast again, some SLVT,
+# and hold repair would then pad behind them.
+size_port_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
+
+# Hold the partitions' credit outputs longer
+# The credit budget lets in_credit change at the partition's mean clock edge,
+# while the top's hold repair times it from the partition view's
+# clock-to-output arc, 46 ps later at FF. The top's three cells from the pin
+# to its credit counter then kept only 16 ps of the 20 ps that flat timing
+# asks of the budget, and the repair saw 44 ps. Each such pin gets one delay
+# cell in front of its loads at the top, where setup has 250 ps to spare.
+set block [ord::get_db_block]
+set padded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" ||
+        ![llength [lmap pattern $padded_partition_outputs {expr {[string match $pattern $pin_name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set loads [lmap load [[$iterm getNet] getITerms] {
+      expr {[$load isInputSignal] ? "[[$load getInst] getName]/[[$load getMTerm] getName]" : [continue]}
+    }]
+    insert_buffer -buffer_cell $partition_output_delay_cell -load_pins [get_pins $loads] \
+      -buffer_name hold -net_name hold_net
+    incr padded
+  }
+}
+puts "ports: $padded partition outputs held one $partition_output_delay_cell longer"
 write_hold_endpoints 5_1_grt $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement

@@ -18,6 +18,7 @@ set placement_grid 0.432
 
 # Partitions west to east, with the channel and spine widths they leave
 set partitions {u_chan0 R0 u_chan1 R0 u_chan2 MY u_chan3 MY}
+set near_partitions {u_chan1 u_chan2}
 set channel_width 10.8
 set channel_limit 12.0
 set spine_width 75.0
@@ -68,8 +69,8 @@ set scan_delay_count 2
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
-set port_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
-  HB4xp67_ASAP7_75t_R}
+set port_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R \
+  HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set tie_fanout 20
 set slew_margin 10
 set cap_margin 10
@@ -87,13 +88,18 @@ set spare_group_count 30
 # Clock tree and hold
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
 set trunk_edge_offset 2.0
+set trunk_repeater_offset 2.0
 set trunk_wire_layer M6
 set clock_max_skew 30
 set clock_delay_cell BUFx4f_ASAP7_75t_R
 set tree_delay_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_delay_step 20
 set clock_delay_limit 8
+set balance_rounds 4
 set hold_margin 10
+set padded_partition_outputs {in_credit*}
+set partition_output_delay_cell HB2xp67_ASAP7_75t_R
+set slvt_swap_slack 30
 set setup_margin 10

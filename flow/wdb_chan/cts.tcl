@@ -112,7 +112,7 @@ report_clock_skew
 
 # Repair setup, then hold with a margin for flat timing
 repair_timing -setup
-size_input_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
+size_port_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
 write_hold_endpoints 4_cts $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement

@@ -40,6 +40,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # limit. Put in at placement, such a buffer drove the whole long wire.
 buffer_held_inputs $port_buffer [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]]
 repair_timing -setup
+
+# Give the port buffers back the delay that setup repair took
+# Setup repair on the global routes made many of them fast again, some SLVT,
+# and hold repair would then pad behind them.
+size_port_buffers_for_hold $port_delay_cells $hold_margin $setup_margin
 write_hold_endpoints 5_1_grt $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 

@@ -67,8 +67,8 @@ set scan_delay_count 2
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
-set port_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
-  HB4xp67_ASAP7_75t_R}
+set port_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R \
+  HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_margin 10
 set cap_margin 10
 set place_density 0.62
