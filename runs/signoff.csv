@@ -7,19 +7,19 @@ opuwo_wdb,bench_ingress_latency_ch2_cycles,4
 opuwo_wdb,bench_ingress_latency_ch3_cycles,5
 opuwo_wdb,bench_ingress_latency_cycles,5
 opuwo_wdb,bench_launch_latency_cycles,5
-opuwo_wdb,cell_area_um2,4909.32
+opuwo_wdb,cell_area_um2,4634.36
 opuwo_wdb,core_area_um2,70029
 opuwo_wdb,die_area_um2,71640.7
 opuwo_wdb,excepted_endpoints,672
 opuwo_wdb,exceptions,10
-opuwo_wdb,hold_slack_ns,0.00963
+opuwo_wdb,hold_slack_ns,0.007956
 opuwo_wdb,max_delays_ns,1
 opuwo_wdb,period_ns,1
-opuwo_wdb,power_mw,368.436
-opuwo_wdb,setup_slack_ns,0.097193
+opuwo_wdb,power_mw,366.445
+opuwo_wdb,setup_slack_ns,0.074838
 opuwo_wdb,synth_cells,21915
 opuwo_wdb,timed_endpoints,36200
-opuwo_wdb,wire_length_um,309276
+opuwo_wdb,wire_length_um,303634
 opuwo_wdb_eco,bench_channel_drain_gbps,32
 opuwo_wdb_eco,bench_ingress_gbps,128
 opuwo_wdb_eco,bench_ingress_latency_ch0_cycles,5
@@ -49,18 +49,18 @@ wdb_chan,bench_ingress_latency_ch2_cycles,4
 wdb_chan,bench_ingress_latency_ch3_cycles,5
 wdb_chan,bench_ingress_latency_cycles,5
 wdb_chan,bench_launch_latency_cycles,5
-wdb_chan,cell_area_um2,5324.27
+wdb_chan,cell_area_um2,5206.37
 wdb_chan,core_area_um2,12921.8
 wdb_chan,die_area_um2,13419.7
 wdb_chan,excepted_endpoints,8
 wdb_chan,exceptions,4
-wdb_chan,hold_slack_ns,0.010019
+wdb_chan,hold_slack_ns,0.006737
 wdb_chan,period_ns,1
-wdb_chan,power_mw,87.3882
-wdb_chan,setup_slack_ns,0.012144
-wdb_chan,synth_cells,27720
+wdb_chan,power_mw,87.1039
+wdb_chan,setup_slack_ns,0.013642
+wdb_chan,synth_cells,27399
 wdb_chan,timed_endpoints,31544
-wdb_chan,wire_length_um,398905
+wdb_chan,wire_length_um,385251
 wdb_chan_eco,bench_channel_drain_gbps,32
 wdb_chan_eco,bench_ingress_gbps,128
 wdb_chan_eco,bench_ingress_latency_ch0_cycles,5

@@ -67,9 +67,9 @@ reason = "asynchronous APB reset into its synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.*", "u_apb_reset.*"]
+from = ["u_apb_regs.*"]
 to = ["scan_out"]
-reason = "the last flops of the two apb_pclk chains drive scan_out, which is defined only in the shift mode and cut in the func mode; layout picks those flops when it stitches the chains by location"
+reason = "the last flops of the two apb_pclk chains drive scan_out, which is defined only in the shift mode and cut in the func mode; layout picks those flops when it stitches the chains by location, and in the layouts of release 1.2 both are APB register flops"
 
 # Scan is stitched in layout
 [[inserted]]
