@@ -167,25 +167,21 @@ with a port buffer in place of the register (237 ps, 279 ps with derate and
 skew) or that of the events with an output port buffer at the end (245 ps,
 287 ps). Every port of the partition therefore gets 4.5 ns in the shift mode,
 with a minimum of 0 (``ft_out_*`` and the events keep -30 ps, the offer and
-the write bus -20, the link inputs and the alert -30 ps, and ``scan_in``
--10 ps). ``scan_in`` gets 5 ns and ``scan_out`` 4.85 ns, because a far
+the write bus -20, the link inputs and the alert -30 ps). ``scan_in`` gets
+5 ns and ``scan_out`` 4.85 ns, because a far
 partition's chain starts and ends cross the near partition to the scan ports
 beside the spine.
 
-``scan_out`` keeps 363.8 ps of setup and 36.7 ps of hold in both layouts,
-since the top keeps the buffers on its paths as placement left them.
-``scan_in`` at 4.55 ns and a minimum of 0 did not keep its 20 ps: 17.7 ps of
-hold into a near partition in the first layout, and 30.9 ps over its setup
-budget into a far partition in the second. The functional constraints hold
-``scan_in`` at 0, so the top's timing repair takes the buffers on its long
-wires for cells with slack to spare and shrinks them (two HB1xp67 with 187
-and 343 ps of slew on the second layout's ``scan_in[30]``). The partition has
-nearly 5 ns to spare on these paths and a delay line in front of each chain's
-first flop, so ``scan_in`` now gets 5 ns and may come 10 ps early. With that
-``scan_in`` keeps at least 419.1 ps of setup and 27.7 ps of hold in the two
-layouts, and every port check of both modes keeps at least 27.7 ps. Keeping the top's buffers on these wires,
-as for ``scan_out``, would shorten them as well, and was not done in this
-round.
+The top keeps the buffers on the paths from ``scan_in`` and to ``scan_out``
+as placement left them, because the functional constraints hold ``scan_in``
+constant and cut ``scan_out``, and timing repair would otherwise take those
+buffers for cells with slack to spare and shrink them. Through release 1.1
+only the ``scan_out`` buffers were kept. The shrunk ``scan_in`` buffers (two
+HB1xp67 with 187 and 343 ps of slew on one layout's ``scan_in[30]``) left
+``scan_in`` with 17.7 ps of hold into a near partition at a minimum of 0, so
+its minimum was -10 ps then. With the buffers kept, the minimum is 0 again.
+In flat timing of release 1.2 ``scan_in`` keeps 494.8 ps of setup and
+23.4 ps of hold, and ``scan_out`` 415.7 ps and 37.9 ps.
 
 Conditions on the top
 =====================
@@ -196,7 +192,8 @@ both levels checks the first and, through the budgets, the rest.
 * The mean clock arrival at the top's registers and at each partition's
   registers differ by at most 30 ps at every corner. The top's clock trunk
   (*Floorplan*, section Clock trees) kept them within 5.6 ps at SS and 21.5 ps
-  at FF in the first layout, and within 5.4 and 19.3 ps in the second.
+  at FF in the first layout of release 1.0, and within 7.9 and 6.8 ps in
+  release 1.2.
 * Each fly-over signal has a repeater in the channel at the far partition's
   inner edge and one at the spine's edge.
 * Every ``csC_`` and ``phyC_`` port lies within 20 um of its partition pin, so

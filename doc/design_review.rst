@@ -408,8 +408,9 @@ layouts do about it and the run or check that covers it.
      - From the plan's own figures the block comes to 171,015 to 173,867
        cells, not 170,000, and the plan gave no hold count for its start.
      - high
-     - The record gives run 40's counts and the final counts by role. The
-       block misses 172,000 by 447 cells, which is listed as pending.
+     - The record gives the start's counts and the final counts by role, and
+       the trials that led there. The block holds 170,620 cells without
+       spares.
      - ``make targets`` (recovery ``block-cells``), ``make counts-placed``.
    * - RR2
      - Setup of SRAM inputs with an earlier SRAM clock
@@ -417,16 +418,18 @@ layouts do about it and the run or check that covers it.
        the read address and enable and of the write inputs at SS.
      - high
      - The branch's lead is reported at both corners for every SRAM in the
-       clock tree log. At the clock tree stage the tightest SRAM input kept
-       292 ps of setup at SS before the change.
+       clock tree log (16 to 20 ps at FF, 29 to 33 ps at SS). At the clock tree
+       stage the tightest SRAM input kept 292 ps of setup at SS before the
+       change.
      - Sign-off ``slack`` at SS in both modes (every SRAM input is an
        endpoint); the clock tree stage's SRAM lead lines.
    * - RR3
      - SLVT share rises as RVT cells go
      - Taking out RVT hold cells raises the SLVT share of what is left.
      - high
-     - A power recovery pass before the partition's detailed route swaps
-       cells to higher thresholds where slack allows.
+     - A power recovery pass before the partition's detailed route, and a
+       swap of the top's SLVT cells back to LVT after its route where setup
+       allows, off the paths into the partitions (19.2% and 0.25%).
      - ``make targets`` (recovery ``slvt-recovery`` at both levels).
    * - RR4
      - Ties of the spare groups
@@ -458,9 +461,11 @@ layouts do about it and the run or check that covers it.
      - Balancing the far partitions at FF moves the near partitions early
        against the spine, which costs hold on their outputs.
      - medium
-     - Flat timing reports the mean arrival of all four placements and the
-       hold margin of every output budget.
-     - ``make flat-timing`` (``in_credit`` hold margin, listed as pending).
+     - The route stage balances the trees again on extracted wires, with a
+       move for the near pins, and the credit outputs get one delay cell at
+       the top for their budget's hold margin.
+     - ``make flat-timing``: all four placements within 8 ps of the spine,
+       every budget with at least 23.4 ps.
    * - RR8
      - Power not measured
      - The plan assumes that power falls with the hold cells.

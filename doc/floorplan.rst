@@ -303,11 +303,19 @@ estimated on M5, where most of each tree is routed. With LVT buffers the
 partition's mean latency at SS is 174 ps, against 223 ps with RVT ones.
 
 In the partition the nine SRAMs' ``wclk`` and ``rclk`` pins are taken off the
-clock net before the tree is built. The tree builder would otherwise put them
-on a tree of their own, clocked well before the registers, and hold repair
-would then pad every SRAM input. Once the tree stands, each SRAM clock pin is
-joined to the nearest leaf net of the register tree that reaches ``clk``
-through buffers alone, one pin to a leaf.
+clock net before the tree is built, because the tree builder would put them on
+a tree of their own with a lead on the registers that nothing sets. Once the
+register tree stands, the SRAMs get a branch of their own off the tree's root
+net: one BUFx12f at the middle of their clock pins drives one BUFx12f beside
+each SRAM, which drives its two clock pins. The branch has two levels where
+the register tree has four, so the SRAMs are clocked 16 to 20 ps ahead of the
+registers' mean at FF and 29 to 33 ps at SS. The SRAM's typical-only view
+asks 50 ps of hold on every input, which the write data then has with few
+hold cells, and the read path gains the same time. Through release 1.1 each SRAM pin
+hung on the nearest leaf of the register tree instead, which clocked the
+SRAMs up to 60 ps after the registers and took a chain of hold cells on every
+write input. Nine loads on the root net, one for each SRAM, were tried first
+and put 27 ps on every register's latency at SS.
 
 The top's clock has two parts, both planned from the floorplan.
 
@@ -317,6 +325,10 @@ The top's clock has two parts, both planned from the floorplan.
   drives four BUFx12f at the spine's edges, one a pin. The near partitions'
   buffers reach their pins over a few um, the far partitions' over 140 um in
   the middle M6 band across the near partition, where no buffer can stand.
+  A third BUFx12f in the channel beside each far pin repeats its clock, so
+  that the far partition's tree gets as sharp an edge as its view assumes.
+  The trunk's buffers are RVT, whose delay grows from FF to SS as the
+  partitions' trees do.
 * The spine's own register trees, which the tree builder builds from the
   ``clk`` port with the four partition pins taken off the net.
 
@@ -330,9 +342,22 @@ compares the spine's mean register arrival with the partitions' registers
 partition's view stage writes beside its views) and puts delay buffers in
 front of the earlier of the two, the register tree's root or the trunk's root,
 while they make the worst gap over both corners and all four partitions
-smaller. It prints the comparison at SS and FF before and after. Because the
-far partitions' wires do not speed up at FF as the cells do, the far
-partitions stay about 24 ps after the spine at FF when the two agree at SS.
+smaller. A delay cell's delay grows from FF to SS by 1.6 times (SLVT) to 2
+times (RVT), while the far partitions' lead, mostly wire, hardly changes. The
+stage therefore tries one cell of each flavor in place, foretells the worst
+gap that a row of each would leave at both corners, and puts in the row with
+the smallest. It prints the comparison at SS and FF before and after. Through
+release 1.1 the delay cells were always RVT, and the far partitions stayed
+about 24 ps after the spine at FF when the two agreed at SS. With SLVT cells
+the far partitions' registers are within 10 ps of the spine's at both
+corners in flat timing.
+
+The route stage balances the trees once more on the extracted wires, because
+the clock stage's estimate of the far wires was up to 23 ps off at SS. Each
+round foretells four moves from the delay of the cells in place (one delay
+cell more or fewer in front of the register tree, or in front of each near
+pin), makes the one with the smallest worst gap while that is smaller than
+now, routes the new nets and extracts again.
 The trunk's nets are estimated on M6 for this balance, because the estimate
 takes them for average signal wires, whose resistance is almost three times
 M6's (65 ps on a far wire of 28). The budgets allow the two levels' means to
@@ -363,6 +388,68 @@ constraints take when they are read. Every stage after the tree therefore
 estimates or extracts the wires first and reads the constraints after them.
 Read on unwired clock nets, the mean came out 120 ps early, and every port
 budget of the partition was about 60 ps too tight.
+
+Hold repair
+===========
+
+Each stage writes the endpoints under the hold margin before its repair to
+``reports/STAGE_hold_endpoints.tsv``, with the startpoint and the slack, and
+``scripts/added_cells.py`` traces the hold cells of a final netlist to the
+endpoints that they serve. The repair pads only the ends that miss the 10 ps
+margin.
+
+An input port budget has a minimum of 0, which leaves a port register short
+of hold by up to 30 ps behind a plain port buffer. Before each hold repair
+the stage therefore steps every input port buffer up a row of delay cells
+(BUFx2 of each flavor, HB1xp67, then HB2xp67 to HB4xp67), one cell at a time,
+while hold at the port's registers is under the margin and setup keeps its
+margin. Hold repair mends the rest. Setup repair on the global routes makes
+many port buffers fast again, so the global-route stage steps them up once
+more before its hold repair.
+
+At the top, a partition's ``in_credit`` output may change at the partition's
+mean clock edge by its budget, while the top's hold repair times it from the
+partition view's clock-to-output arc, 46 ps later at FF. The three cells from
+the pin to the credit counter kept only 16 ps of the 20 ps that flat timing
+asks of the budget, so each ``in_credit`` pin gets one HB2xp67 in front of
+its loads at the top.
+
+Spare cells
+===========
+
+Both levels carry spare cell groups for metal-only changes, placed by
+``place_spare_groups`` in ``flow/common.tcl`` after the placement's last
+setup repair. A group holds two NAND2x1, two NOR2x1, two INVx2, one BUFx4f,
+one AO22x1 and one DFFHQNx1, all RVT, and a TIELOx1 that holds every input of
+the group low. The gates cover most logic fixes, the inverters and the AO22
+make a 2:1 multiplexer, the buffer mends a slow or long net, and the flop
+adds one register. The flop's clock and data are tied, so that it neither
+loads the clock tree nor floats, and its output stays open like every other
+spare output. The groups stand on the finest even grid over the region that
+leaves enough points clear of macros, halos and blockages: the partition's
+core (33 groups, 330 cells) and the top's spine between the near partitions
+(30 groups, 300 cells), about 1% of each level's cells. They are placed,
+legalized, fixed and kept from repair, and counted apart from the placed
+cells (``spare_cells`` in ``runs/cell_counts_placed.csv``). The flow's timing
+setup check passes the spare flops' tied clock pins by name, and the scan
+check leaves them out of its chain count. Both still fail on any other
+unclocked or unchained flop.
+
+Tie cells
+=========
+
+The far partitions' ``ft_in_*`` pins (615 a partition) are tied low at the
+top. Placement repair gives every tied pin of a block a tie cell of its own,
+so the top's placement takes the pins of each partition edge in order along
+it, 20 at a time, keeps one tie cell for each group at its middle pin and
+removes the rest. The shared nets and their cells are kept from later repair.
+The 62 groups span about 3.5 um each. The library gives tie cells no fanout
+or capacitance limit, so the group size bounds their load.
+
+The buffers on the wires from the top's ``scan_in`` ports to the partitions
+are kept as placement left them, as those to ``scan_out`` are, because the
+functional constraints hold ``scan_in`` constant and timing repair would
+otherwise shrink them.
 
 Routing and views
 =================
@@ -421,7 +508,7 @@ stale one.
    ``chan-place-check``  ``scripts/check_floorplan.py`` on the placed partition
    ``ci-place``          the three partition stages and the floorplan check on
                          four threads, as run in CI
-   ``chan-cts``          clock tree, SRAM clocks on the leaves, setup and hold
+   ``chan-cts``          clock tree, SRAM clock branch, setup and hold
                          repair
    ``chan-grt``          global route and repair on its wires
    ``chan-route``        detailed route, repair on extracted wires, violation

@@ -362,6 +362,45 @@ of hold at FF. The partition's timing views at SS and FF differ from 1.0's
 by at most 0.11 ps in any arc, a rounding of the new extraction. The clock
 latencies in the table above are unchanged.
 
-``make handoff`` builds the views of 1.1, and each ``MANIFEST`` names the
-release and the commit. ``make handoff-1.0`` still builds those of 1.0 into
-``build/handoff_1_0``.
+The views of 1.1 are built by ``make handoff`` in a clone of its commit
+(d620c9b), and each ``MANIFEST`` names the release and the commit.
+
+Release 1.2
+===========
+
+Release 1.2 has the function, ports, registers, latency and throughput of
+1.1, with the CRC start value of 0xFF now in the RTL itself. It is a new
+layout of both levels, which takes out about 14,000 of the cells that layout
+had added (*Area and power recovery* in ``runs/``) and adds spare cell groups
+for later metal-only changes (*Opuwo-WDB floorplan*, section Spare cells).
+The die, the partition's outline and every pin of both levels are those of
+1.1: the pin order check holds both final layouts to ``doc/pin_order.rst``,
+which did not change.
+
+Every hand-off file changes, since both levels were placed and routed anew,
+so replace all of them: the GDS, netlists, SPEF, timing views and
+constraints of both folders. The abstracts (LEF) keep their pins and
+outlines, and their obstructions follow the new routing.
+
+.. table:: Figures at the ports, release 1.2 against 1.1
+
+   ==========================================  ==================  ==================
+   Figure                                      1.2                 1.1
+   ==========================================  ==================  ==================
+   ``clk`` latency to the top's registers, SS  325.9 ps            292.1 ps
+   ``clk`` latency to the top's registers, FF  186.5 ps            160.7 ps
+   Partition ``clk`` latency, SS / FF          194.2 / 113.3 ps    200.8 / 117.0 ps
+   Least port margin to a budget, flat         23.4 ps             29.8 ps
+   Far partitions against the top, FF          6.3 to 6.8 ps       19.9 to 22.2 ps
+   Power of the block (top's figure)           366.4 mW            368.4 mW
+   Power of one partition                      87.1 mW             87.4 mW
+   ==========================================  ==================  ==================
+
+The chip's clock tree must now deliver ``clk`` to the block's port about
+34 ps earlier at SS than for 1.1, because the top's own tree is deeper: its
+register tree carries delay cells that balance it against the partitions at
+both corners, and the partitions' trunk is RVT with a repeater at each far
+partition. The budgets of the network ports count from that mean arrival, as
+before. Latencies are sign-off's mean clock arrival at each level's registers, and
+power is sign-off's figure on the testbench's sustained workload at TT, with
+the SRAMs' assumed 2.5 mW each, so it is an estimate.

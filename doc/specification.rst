@@ -473,17 +473,14 @@ Planned size
 ============
 
 The planned size of each level is the cell count of its final layout, the
-layouts of release 1.0, built at commit 7aafcf9. One partition holds 36,523 placed
-standard cells and the top's own logic 38,813, so the block holds 184,905. At
-the RTL freeze (commit 9c95352) they were 36,289 and 44,181, before the top's
-clock trunk took most of the top's hold buffers away. The counts moved by a few
-hundred cells, most of them hold and repair buffers, with each change of the
-layout flow, and rebuilds of one commit are equal cell for cell. These counts leave out taps and
-fill, which the tables list apart. The cell limits are the specification's
-limits for each level, which sign-off applies to the synthesized netlist, and
-the planned size does not change them. Release 1.1 adds six inverters to each
-partition (36,529 cells, 184,929 in the block), and its tables here stay
-those of 1.0.
+layouts of release 1.2. One partition holds 34,290 placed standard cells and
+the top's own logic 33,460, so the block holds 170,620, against 184,929 in
+release 1.1 (*Area and power recovery*). Spare cells, taps and fill are
+counted apart. Rebuilds of one commit are equal cell for cell, and each change
+of the layout flow moves the hold and repair cells by tens to hundreds. The
+cell limits are the specification's limits for each level, which sign-off
+applies to the synthesized netlist, and the planned size does not change
+them.
 
 You get the counts with ``make counts-placed``. It reads each final layout
 with the netlist it was built from and writes the counts by unit and role to
@@ -504,52 +501,56 @@ rebuilt logic is counted with the repair cells.
 
 .. table:: Planned size of one partition (``wdb_chan``)
 
-   =======================================================  ===========  =======
-   Unit or role                                             Synthesized  Placed
-   =======================================================  ===========  =======
-   Line directory (``u_line_dir``)                          8,972        8,762
-   Drain scheduler (``u_drain_sched``)                      8,093        7,642
-   Burst pipeline (``u_burst_pipe``)                        6,443        6,402
-   Sent queue (``u_sent_queue``)                            1,411        1,398
-   Feedthrough (``u_feedthrough``)                          1,232        1,232
-   Line store (``u_line_store``), without SRAMs             270          253
-   Partition's own logic (``wdb_chan``), with clock gates   1,299        1,290
-   Hold buffers                                             0            3,283
-   Port buffers                                             0            1,761
-   Clock tree buffers                                       0            350
-   Scan enable tree and scan input delays                   0            333
-   Repair buffers and rebuilt logic                         0            3,817
-   Standard cells                                           27,720       36,523
-   SRAMs                                                    9            9
-   Taps                                                     0            2,662
-   Fill                                                     0            163,589
-   =======================================================  ===========  =======
+   =======================================================  ===========  ==========  ==========
+   Unit or role                                             Synthesized  Placed 1.2  Placed 1.1
+   =======================================================  ===========  ==========  ==========
+   Line directory (``u_line_dir``)                          8,963        8,780       8,762
+   Drain scheduler (``u_drain_sched``)                      7,833        7,323       7,642
+   Burst pipeline (``u_burst_pipe``)                        6,381        6,352       6,408
+   Sent queue (``u_sent_queue``)                            1,414        1,406       1,398
+   Feedthrough (``u_feedthrough``)                          1,232        1,232       1,232
+   Line store (``u_line_store``), without SRAMs             277          272         253
+   Partition's own logic (``wdb_chan``), with clock gates   1,299        1,290       1,290
+   Hold buffers                                             0            1,296       3,283
+   Port buffers                                             0            1,835       1,761
+   Clock tree buffers                                       0            324         350
+   Scan enable tree and scan input delays                   0            333         333
+   Repair buffers and rebuilt logic                         0            3,847       3,817
+   Standard cells                                           27,399       34,290      36,529
+   Spare cells                                              0            330         0
+   SRAMs                                                    9            9           9
+   Taps                                                     0            2,662       2,662
+   Fill                                                     0            167,361     163,580
+   =======================================================  ===========  ==========  ==========
 
 .. table:: Planned size of the top's own logic (``opuwo_wdb``)
 
-   =======================================================  ===========  =======
-   Unit or role                                             Synthesized  Placed
-   =======================================================  ===========  =======
-   Crossbar (``u_crossbar``)                                10,019       10,018
-   Core configuration and counters (``u_core_cfg``)         4,854        4,780
-   Ingress port 0 (``u_ingress0``)                          3,104        3,100
-   Ingress port 1 (``u_ingress1``)                          3,104        3,102
-   APB register file (``u_apb_regs``)                       819          819
-   Reset synchronizers (``u_apb_reset``, ``u_core_reset``)  6            6
-   Ties on the far partitions' ``ft_in_*`` pins             1            1,230
-   Top's own buffers                                        8            0
-   Hold buffers                                             0            4,762
-   Port buffers                                             0            3,076
-   Clock tree and trunk buffers                             0            239
-   Scan enable tree and scan input delays                   0            316
-   Repair buffers and rebuilt logic                         0            7,365
-   Standard cells                                           21,915       38,813
-   Taps                                                     0            3,218
-   Fill                                                     0            314,225
-   =======================================================  ===========  =======
+   =======================================================  ===========  ==========  ==========
+   Unit or role                                             Synthesized  Placed 1.2  Placed 1.1
+   =======================================================  ===========  ==========  ==========
+   Crossbar (``u_crossbar``)                                10,019       10,014      10,018
+   Core configuration and counters (``u_core_cfg``)         4,854        4,793       4,780
+   Ingress port 0 (``u_ingress0``)                          3,104        3,104       3,100
+   Ingress port 1 (``u_ingress1``)                          3,104        3,103       3,102
+   APB register file (``u_apb_regs``)                       819          819         819
+   Reset synchronizers (``u_apb_reset``, ``u_core_reset``)  6            6           6
+   Ties on the far partitions' ``ft_in_*`` pins             1            62          1,230
+   Top's own buffers                                        8            0           0
+   Hold buffers                                             0            982         4,762
+   Port buffers                                             0            3,075       3,076
+   Clock tree and trunk buffers                             0            211         239
+   Scan enable tree and scan input delays                   0            316         316
+   Repair buffers and rebuilt logic                         0            6,975       7,365
+   Standard cells                                           21,915       33,460      38,813
+   Spare cells                                              0            300         0
+   Taps                                                     0            3,218       3,218
+   Fill                                                     0            323,426     314,225
+   =======================================================  ===========  ==========  ==========
 
-The partition's synthesized count moved from 27,417 to 27,720 when its port
-budgets changed, because synthesis reads them too.
+The 1.1 column of the partition is 1.0's counts with the six inverters of the
+1.1 change in the burst pipeline. The partition's synthesized count is 321
+cells under 1.1's 27,720, because the CRC logic with the 0xFF start value is
+synthesized anew.
 
 Floorplan
 =========

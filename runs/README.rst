@@ -52,6 +52,12 @@ The records named in the last column, by their titles, hold the paths, the diagn
    37   opuwo_wdb     1.1 change    +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.1
    38   wdb_chan      1.1 release   +12.1 ps    0          +10.0 ps  0         pass   36,529    Release 1.1
    39   opuwo_wdb     1.1 release   +97.2 ps    0          +9.6 ps   0         pass   38,813    Release 1.1
+   40   wdb_chan      routed        +11.0 ps    0          +11.7 ps  0         0      36,070    Area and power recovery
+   41   opuwo_wdb     routed        +74.4 ps    0          +10.1 ps  0         0      37,797    Area and power recovery
+   42   wdb_chan      routed        +12.2 ps    0          +10.1 ps  0         0      34,290    Area and power recovery
+   43   opuwo_wdb     routed        +74.0 ps    0          +10.0 ps  0         0      33,460    Area and power recovery
+   44   wdb_chan      sign-off      +13.6 ps    0          +6.7 ps   0         pass   34,290    Area and power recovery
+   45   opuwo_wdb     sign-off      +74.8 ps    0          +8.0 ps   0         pass   33,460    Area and power recovery
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -111,3 +117,14 @@ the four whole sign-offs of its ``make signoff``, 1.0's configurations first
 on layouts equal to those of rows 30 and 31, and then the release bars of
 the two change configurations in ``make release``. All ended SIGNOFF PASS
 with the figures of rows 30 to 33.
+
+Rows 40 to 43 are the layout flow's own figures. Rows 40 and 41 are the 1.1
+flow on the sources with the 1.1 change folded in (commit f5aab2d), the
+start of the recovery, and rows 42 and 43 its last trial, the layouts of
+commit 3245dcb, whose cells leave out the spare cells. The trials between
+them are in *Area and power recovery*. Rows 44 and 45 are the whole
+sign-offs of those layouts in the development build, both SIGNOFF PASS with
+``--record``, which renewed both levels' rows of ``runs/signoff.csv``. The
+top's crossing entry for the APB chains' last flops was narrowed to the APB
+registers before row 45, because its other pattern matched no flop of the
+new chains.
