@@ -206,7 +206,8 @@ module chan_tb;
   // CRC-8 of a burst
   function automatic logic [7:0] crc8(input logic [255:0] data);
     logic [7:0] crc;
-    crc = 8'h00;
+    // The CRC starts from 0xFF (Opuwo-WDB interface, section CRC-8)
+    crc = 8'hFF;
     for (int k = 0; k < 32; k++) begin
       crc = crc ^ data[8*k +: 8];
       for (int b = 0; b < 8; b++) begin

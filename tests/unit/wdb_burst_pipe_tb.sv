@@ -72,7 +72,8 @@ module wdb_burst_pipe_tb;
     int rest;
     int digit;
     masked = '0;
-    crc = 8'h00;
+    // The CRC starts from 0xFF (Opuwo-WDB interface, section CRC-8)
+    crc = 8'hFF;
     for (int k = 0; k < 32; k++) begin
       if (enables[k]) begin
         masked[8*k +: 8] = data[8*k +: 8];

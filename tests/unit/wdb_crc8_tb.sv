@@ -27,10 +27,11 @@ module wdb_crc8_tb;
     return next;
   endfunction
 
-  // Run the burst from byte 0 to byte 31
+  // Run the burst from byte 0 to byte 31, from the start value 0xFF
+  // (Opuwo-WDB interface, section CRC-8)
   function automatic logic [7:0] crc_burst(input logic [255:0] burst);
     logic [7:0] state;
-    state = 8'h00;
+    state = 8'hFF;
     for (int k = 0; k < 32; k++) begin
       state = crc_byte(state, burst[8*k +: 8]);
     end
@@ -64,14 +65,21 @@ module wdb_crc8_tb;
       errors++;
     end
 
-    // Put the string in the last nine bytes behind zeros, which leave a
-    // zero-start CRC unchanged
-    $display("check value through the design");
+    // An all-zero burst gives the start value's share alone: 0xFF shifted
+    // through 256 zero bits
+    $display("start value through the design");
     data = '0;
+    check("zero burst", 8'hF5);
+    $display("  crc %h", crc);
+
+    // Put the string in the last nine bytes behind 23 zero bytes: from the
+    // start value 0xFF the CRC is 0x01, where a zero start would give the
+    // check value 0xF4
+    $display("check string through the design");
     for (int i = 0; i < 9; i++) begin
       data[8*(23+i) +: 8] = text[i];
     end
-    check("check value", 8'hF4);
+    check("check string", 8'h01);
     $display("  crc %h", crc);
 
     // Walk a single one through every bit
