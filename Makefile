@@ -196,7 +196,8 @@ pin-order-check:
 PYTEST ?= /usr/bin/python3 -m pytest
 
 model-tests:
-	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py tests/test_cell_counts.py tests/test_handoff_pins.py
+	$(PYTEST) -q tests/test_model.py tests/test_check_targets.py tests/test_cell_counts.py tests/test_handoff_pins.py \
+	  tests/test_added_cells.py
 
 unit:
 	bash tests/unit/run.sh
