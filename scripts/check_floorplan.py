@@ -387,10 +387,30 @@ def trace_chains(design, chains):
     return results
 
 
+def spare_flops(design, plain):
+    """Return the plain flops that are spare cells: named as a spare group's
+    flop, with the clock and data pins on the group's tie net."""
+    pins = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pins[(inst, pin)] = net
+    spares = []
+    for name in plain:
+        group = re.fullmatch(r"(spare_\d+)_flop", name)
+        tie_net = group.group(1) + "_low" if group else None
+        if tie_net and all(pins.get((name, pin)) == tie_net for pin in ("CLK", "D")):
+            spares.append(name)
+    return spares
+
+
 def check_scan(report, design, chains, sizes):
     flops = {name for name, entry in design.components.items() if entry["master"].startswith("SDFH")}
     plain = [name for name, entry in design.components.items() if re.match(r"DFF|DHL|DLL", entry["master"])]
-    report.check("scan-flops", not plain and flops, "%d scan flops, %d plain flops" % (len(flops), len(plain)))
+    # A spare flop stays off the chains: its clock and data are tied
+    spares = spare_flops(design, plain)
+    plain = [name for name in plain if name not in spares]
+    report.check("scan-flops", not plain and flops, "%d scan flops, %d plain flops, %d tied spare flops" %
+                 (len(flops), len(plain), len(spares)))
     results = trace_chains(design, chains)
     covered = set()
     broken = []
