@@ -125,7 +125,11 @@ layouts and both modes (the scan ports in section Shift mode budgets).
 On the layouts of release 1.0, which ``make signoff`` built at commit
 7aafcf9, every port check keeps at least 29.8 ps (``cfg_threshold`` hold in
 ``u_chan1`` at FF), and the levels' mean clock arrivals lie within 7.7 ps at
-SS and 20.1 ps at FF (*Whole sign-off from a clean clone*).
+SS and 20.1 ps at FF (*Whole sign-off from a clean clone*). On the layouts
+of release 1.2 (commit ed1a6e8) every port check keeps at least 23.4 ps
+(``scan_in`` hold in ``u_chan1`` at FF in the shift mode, the next being
+``cs_offer`` hold at 29.5 ps), and the partitions' mean clock arrivals lie
+within 7.9 ps of the top's at SS and 6.8 ps at FF (*Release 1.2*).
 
 Seven groups changed from the budgets before. A far partition's
 ``cfg_timeout`` took 602 ps in one layout, because the top's repair sizes its

@@ -50,9 +50,9 @@ block owners which feed you provide, so that the drop can be checked again.
 Of the 2.5% of static drop that each rail may lose to the block, the block
 takes 0.4% inside a partition and 2.1% across the top's grid. Sign-off fed
 the top at pad-width points 48 um apart (``make power-sources``) and read
-1.49% on VDD and 1.60% on VSS across the top, and 0.34% and 0.28% inside a
-partition, on the layouts of release 1.0 (*Whole sign-off from a clean
-clone*). Every drop figure rests on the SRAM's
+1.49% on VDD and 1.61% on VSS across the top, and 0.34% and 0.26% inside a
+partition, on the layouts of release 1.2 (*Release 1.2* in ``runs/``; 1.0
+read 1.60% and 0.28% on VSS). Every drop figure rests on the SRAM's
 typical-only view and an assumed 2.5 mW a macro, so it is an estimate.
 
 Clocks and resets
@@ -287,25 +287,26 @@ partitions' own derates. The shift files use OpenSTA's ``delete_from_list``.
 The table gives the latency that the budgets assume, counted from the clock
 edge at the driving cell that the constraints put in front of the clock port.
 It is the same in both modes. The figures are those that the clock sessions
-print for the layouts of release 1.0 (``make handoff`` in the release's
-clean clone, commit 37c3202, equal to those of the first such clone at
-commit 20d8c4f). Each
-delivered SDC repeats them for its own layouts.
+print for the layouts of release 1.2 (``make handoff`` in the release's
+clean clone, commit ed1a6e8). Each delivered SDC repeats them for its own
+layouts.
 
 .. table:: Clock latency to the registers' mean, with the reference register's in parentheses (ps)
 
-   =============  ============  =============  =============  =============  ==================================================
+   =============  ============  =============  =============  =============  ============================================================
    Level          Clock         SS             TT             FF             Reference register
-   =============  ============  =============  =============  =============  ==================================================
-   ``wdb_chan``   ``clk``       202.2 (202.0)  146.8 (146.7)  117.4 (117.5)  ``u_line_dir.g_line[28].addr_line_n_q[9]$_DFF_P_``
-   ``opuwo_wdb``  ``clk``       292.6 (292.6)  208.7 (208.8)  160.9 (160.9)  ``u_ingress0.tail_data_q[376]$_DFF_P_``
-   ``opuwo_wdb``  ``apb_pclk``  81.0 (81.0)    58.6 (58.7)    46.7 (46.7)    ``u_apb_regs.shadow_threshold_q[7]$_DFFE_PP_``
-   =============  ============  =============  =============  =============  ==================================================
+   =============  ============  =============  =============  =============  ============================================================
+   ``wdb_chan``   ``clk``       194.0 (193.9)  141.4 (141.6)  112.9 (113.0)  ``u_drain_sched.u_age_rank.g_line[24].line_rank_q[1]$_DFFE_PP_``
+   ``opuwo_wdb``  ``clk``       326.9 (326.9)  237.9 (238.0)  186.9 (186.9)  ``u_ingress0.tail_be_q[17]$_DFF_P_``
+   ``opuwo_wdb``  ``apb_pclk``  80.7 (80.7)    58.1 (58.2)    45.9 (45.9)    ``u_apb_regs.u_core_reset_sync.stage1_q$_DFF_P_``
+   =============  ============  =============  =============  =============  ============================================================
 
 The chip's clock tree must deliver ``clk`` and ``apb_pclk`` to the block's
 ports with these latencies behind them: the top's registers see ``clk``
-about 293 ps after the port at SS and 161 ps at FF, and the partitions'
-registers within 30 ps of that (*Floorplan*, section Clock trees).
+about 327 ps after the port at SS and 187 ps at FF, and the partitions'
+registers within 10 ps of that (*Floorplan*, section Clock trees). Release
+1.0 and 1.1 had 292.6 ps at SS and 160.9 ps at FF at the top, and 202.2 and
+117.4 ps in a partition.
 
 On the same layouts the written constraints alone and the flow's gave the
 figures below, and no port's slack differed by more than 0.001 ps.
@@ -315,10 +316,10 @@ figures below, and no port's slack differed by more than 0.001 ps.
    =============  ======  ===========  ==========  =======
    Level          Mode    Setup at SS  Hold at FF  Ports
    =============  ======  ===========  ==========  =======
-   ``wdb_chan``   func    11.63        10.67       2,323
-   ``wdb_chan``   shift   4,544.37     10.67       2,323
-   ``opuwo_wdb``  func    94.83        10.26       3,116
-   ``opuwo_wdb``  shift   126.23       10.26       3,116
+   ``wdb_chan``   func    12.19        10.06       2,323
+   ``wdb_chan``   shift   4,511.49     10.06       2,323
+   ``opuwo_wdb``  func    73.98        10.02       3,116
+   ``opuwo_wdb``  shift   107.53       10.02       3,116
    =============  ======  ===========  ==========  =======
 
 Release 1.1

@@ -58,6 +58,10 @@ The records named in the last column, by their titles, hold the paths, the diagn
    43   opuwo_wdb     routed        +74.0 ps    0          +10.0 ps  0         0      33,460    Area and power recovery
    44   wdb_chan      sign-off      +13.6 ps    0          +6.7 ps   0         pass   34,290    Area and power recovery
    45   opuwo_wdb     sign-off      +74.8 ps    0          +8.0 ps   0         pass   33,460    Area and power recovery
+   46   wdb_chan      sign-off      +13.6 ps    0          +6.7 ps   0         pass   34,290    Release 1.2
+   47   opuwo_wdb     sign-off      +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.2
+   48   wdb_chan      release       +13.6 ps    0          +6.7 ps   0         pass   34,290    Release 1.2
+   49   opuwo_wdb     release       +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.2
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -128,3 +132,9 @@ sign-offs of those layouts in the development build, both SIGNOFF PASS with
 top's crossing entry for the APB chains' last flops was narrowed to the APB
 registers before row 45, because its other pattern matched no flop of the
 new chains.
+
+Rows 46 to 49 are release 1.2 (commit ed1a6e8), from one clean clone of it:
+the whole sign-offs of its ``make signoff`` and then the release bars of
+``make release``, all at SIGNOFF PASS on layouts equal to those of rows 42
+to 45, with the same figures. Their cells leave out the spare cells, as in
+rows 42 to 45.
