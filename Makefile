@@ -28,6 +28,8 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include eco/eco.mk
+include eco/layout.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top
@@ -116,9 +118,10 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 
 # Debian packages that the checks use beyond the installed tools
 # The protocol models need the model checker rumur, and the top's sign-off runs
-# the message model for one planted fault, so make signoff and make release
-# install it first on a machine that lacks it.
-PACKAGES := rumur
+# the message model for one planted fault. The 1.3 change applies its patches
+# with patch. make signoff and make release install both first on a machine
+# that lacks them.
+PACKAGES := rumur patch
 .PHONY: packages
 packages:
 	@missing=""; for package in $(PACKAGES); do \
@@ -133,21 +136,24 @@ packages:
 	{ tail -20 /tmp/opuwo-packages.log; echo "packages: could not install$$missing"; exit 1; }
 
 # Sign-off from the committed files
-# make signoff rebuilds both levels to GDS with their views, pictures and cell
-# counts, runs the whole sign-off of both configurations one at a time, the
-# partition ahead of the top, and then the project's own checks on the final
-# layouts. Every step runs, and the target fails if any of them fails or a
-# verdict is not SIGNOFF PASS.
-SIGNOFF_LEVELS = wdb_chan opuwo_wdb
+# make signoff rebuilds both levels of 1.2 to GDS with their views, pictures
+# and cell counts, then makes the 1.3 metal change on those layouts. It runs
+# the whole sign-off of the four configurations one at a time, 1.2 first and
+# the partition ahead of the top, and then the project's own checks on the 1.2
+# layouts and on the changed ones. Every step runs, and the target fails if
+# any of them fails or a verdict is not SIGNOFF PASS.
+SIGNOFF_LEVELS = wdb_chan opuwo_wdb wdb_chan_metal opuwo_wdb_metal
 .PHONY: signoff results signoff-all own-checks pin-order-check
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) packages || status=1; \
 	$(MAKE) results || status=1; \
+	$(MAKE) metal-results || status=1; \
 	$(MAKE) signoff-all || status=1; \
 	$(MAKE) own-checks || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: both configurations SIGNOFF PASS, own checks passed"; \
+	$(MAKE) metal-own-checks || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: all four configurations SIGNOFF PASS, own checks passed"; \
 	else echo "signoff: FAIL, see the steps above"; fi; exit $$status
 
 results:
@@ -164,11 +170,11 @@ signoff-all:
 	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; exit $$status
 
-# Release bars at both levels, after make signoff and make handoff
-# Each level runs into a folder of its own, so that the sign-off reports of
+# Release bars of the four configurations, after make signoff and make handoff
+# Each configuration runs into a folder of its own, so that the sign-off reports of
 # make signoff stay beside it. Nothing may be open at a release, and a release
 # compares its figures with the committed record, so it writes none itself.
-RELEASE_LEVELS ?= wdb_chan opuwo_wdb
+RELEASE_LEVELS ?= wdb_chan opuwo_wdb wdb_chan_metal opuwo_wdb_metal
 .PHONY: release
 release: packages
 	@mkdir -p $(BUILD)/release
@@ -208,8 +214,11 @@ unit:
 .PHONY: ci model-tests unit mutants coverage
 ci:
 	$(MAKE) model-tests
+	$(MAKE) eco-model-tests
 	$(MAKE) unit
+	$(MAKE) eco-unit
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) ci-place

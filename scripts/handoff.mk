@@ -1,13 +1,15 @@
 # Hand-off views of both levels for chip integration
 
-# The views are built from the final layouts of both levels. The scan chains
-# are stitched in placement, so their stitch log is the placement stage's.
-HANDOFF_RELEASE ?= 1.2
+# Release 1.3 is the metal change on both levels of 1.2, and its views are
+# built from the changed layouts. The scan chains are stitched in 1.2's
+# placement, so their stitch log is that stage's.
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan
-HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb
-HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb/6_final.gds
+HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan_metal
+HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb_metal
+HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb_metal/6_final.gds
 HANDOFF_CHAN_STITCH_LOG ?= $(BUILD)/flow/wdb_chan/3_place.log
+HANDOFF_TOP_STITCH_LOG ?= $(BUILD)/flow/opuwo_wdb/3_place.log
 TIMER ?= sta
 
 HANDOFF_CHAN = $(HANDOFF_DIR)/wdb_chan
@@ -100,10 +102,10 @@ $(HANDOFF_CHAN)/scan_chains.csv: scripts/handoff_scan.py $(HANDOFF_CHAN)/wdb_cha
 	@tail -2 $(HANDOFF_LOGS)/wdb_chan.scan.log
 
 $(HANDOFF_TOP)/scan_chains.csv: scripts/handoff_scan.py $(HANDOFF_TOP)/wdb_chan.v $(HANDOFF_TOP)/opuwo_wdb.v \
-		$(HANDOFF_CHAN_STITCH_LOG) $(HANDOFF_TOP_DIR)/3_place.log
+		$(HANDOFF_CHAN_STITCH_LOG) $(HANDOFF_TOP_STITCH_LOG)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(HANDOFF_SCAN) $(HANDOFF_TOP)/wdb_chan.v $(HANDOFF_TOP)/opuwo_wdb.v --top opuwo_wdb --chains 40 \
-	  --stitch-log wdb_chan=$(HANDOFF_CHAN_STITCH_LOG) --stitch-log opuwo_wdb=$(HANDOFF_TOP_DIR)/3_place.log \
+	  --stitch-log wdb_chan=$(HANDOFF_CHAN_STITCH_LOG) --stitch-log opuwo_wdb=$(HANDOFF_TOP_STITCH_LOG) \
 	  --output $@ > $(HANDOFF_LOGS)/opuwo_wdb.scan.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/opuwo_wdb.scan.log; rm -f $@; exit 1; }
 	@tail -3 $(HANDOFF_LOGS)/opuwo_wdb.scan.log
