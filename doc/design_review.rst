@@ -490,3 +490,98 @@ layouts do about it and the run or check that covers it.
        both causes are gone, and flat timing judges ``scan_in`` at a minimum
        of 0.
      - ``make flat-timing`` (shift sessions).
+
+Metal change review
+===================
+
+The plan of the release 1.3 metal change (*Release 1.3 metal change*) was
+read against the specification and the interface document alone, before the
+changed layouts were signed off. Its cases held for the logic of both
+changes: bit 47 through reset, held and back-to-back offers, and bits 1:0 on
+an ``ID`` read, on every other read, on a counter read and on a write. The
+rows give what it found against the plan.
+
+.. list-table:: Findings of the metal change review
+   :header-rows: 1
+   :widths: 6 15 29 8 22 20
+
+   * - ID
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR1
+     - Start layout not tied to the release
+     - The stages and ``[frozen]`` start from the layout that ``make``
+       rebuilds. A rebuild with one M5 shape placed differently from the
+       released 1.2 layout passes every check, and the masks from V4 up are
+       then not 1.2's.
+     - high
+     - Each stage first checks the rebuilt DEFs against the digests of the
+       1.2 release build and stops on any difference. ``[frozen]`` holds V0,
+       V4 and above, and the base layers.
+     - ``make metal-start-check`` (seen to fail on a DEF with one changed
+       line); sign-off ``frozen``.
+   * - MR2
+     - Reason for a clean four-state run
+     - The tree's address inputs are not reset, so the spare inverter's
+       output can be unknown after reset. The plan said that it inverts a
+       known value.
+     - low
+     - The plan now gives the reason: the load is 0 from reset to the first
+       offer and masks the parity term.
+     - ``make metal-xcheck`` on the changed netlists.
+   * - MR3
+     - Reset of the offer and read data registers
+     - The specification said that wide data and address registers are not
+       reset, while the plan and the interface say that the offer word and
+       ``prdata_q`` reset to zero.
+     - low
+     - The specification names both registers as reset.
+     - Testbench ``test=reset_core`` and ``test=reset_apb``; four-state run.
+   * - MR4
+     - Timing against the wrong period
+     - The read data pins also take the counter snapshot, bounded to one
+       core period, so the top's changed paths spend up to 0.12 ns of 1.0 ns,
+       not of 10 ns. Hold was given at FF only.
+     - low
+     - The plan names the snapshot bound and gives the worst of SS and FF at
+       each pin.
+     - Sign-off ``slack`` at both corners; the stage's margin check on each
+       changed pin.
+   * - MR5
+     - Other loads of the term's copy
+     - The copy of the ``ID`` term gains three pins and more wire, which
+       slows every other path through it, and the plan listed only bits 0
+       and 1.
+     - low
+     - The stage stops unless the level's worst setup and hold stay as they
+       were, and the plan bases its hold statement on the figures.
+     - Stage ``flow/opuwo_wdb/metal.tcl``; sign-off ``slack``.
+   * - MR6
+     - Offer word text
+     - The interface said that an all-zero word from a link held in reset
+       fails the check, though no offer is valid in reset, and that the word
+       is kept until the next offer, though a core reset clears it.
+     - low
+     - The text now says that a word stuck at zero while valid fails the
+       check, and that a core reset clears the word.
+     - Testbench offer checks (each offer word, parity bit included, is
+       compared with the expected word).
+   * - MR7
+     - Scan patterns of 1.2
+     - The chains are unchanged, but bit 47 and ``prdata_q[1:0]`` capture
+       other values, so a 1.2 pattern set fails on every part.
+     - medium
+     - The plan and the integration notes say that patterns are generated
+       again from the 1.3 netlists.
+     - ``make metal-scan-shift`` (chains only); integration notes, release
+       1.3.
+   * - MR8
+     - Stale counts
+     - The specification's cell target and its hold buffer count were those
+       of earlier layouts.
+     - low
+     - Both give the 1.2 layouts' figures, which 1.3 keeps.
+     - ``make targets`` (``block-cells``), ``make counts-placed``.

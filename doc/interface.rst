@@ -137,7 +137,8 @@ Offer word
      - Meaning
    * - 47
      - parity
-     - XOR of bits 46 to 0, so that the 48 bits have even parity.
+     - Inverse of the XOR of bits 46 to 0, so that the 48 bits have odd
+       parity (release 1.3 on; releases 1.0 to 1.2 give even parity).
    * - 46
      - replay
      - 1 when the line is offered again after an alert.
@@ -154,6 +155,13 @@ Offer word
 
 Note that a line completed by several partial beats is still offered as
 partial.
+
+Parity holds whenever ``csC_offer_valid`` is 1, so the command scheduler must
+reject an offer whose 48 bits have even parity. A word stuck at zero while
+``csC_offer_valid`` is 1 then fails the check. While no offer is presented the
+word is not checked. It reads all zeros, bit 47 included, from a core reset
+until the first offer, and after an offer it keeps that offer's value, with
+odd parity, until the next offer or a core reset.
 
 Offers
 ------
@@ -400,7 +408,7 @@ Channel C's registers lie at 0x100 + 0x40 C plus the offset below (0x100,
    =======  ===================  ======  ===========  ==================================================
    Address  Name                 Access  Reset        Content
    =======  ===================  ======  ===========  ==================================================
-   0x000    ``ID``               RO      0x5744_4231  Block identifier.
+   0x000    ``ID``               RO      0x5744_4232  Block identifier and revision, see below.
    0x004    ``STATUS``           RO      see text     Bit 0 ``core_reset``, bit 1 ``cfg_pending``.
    0x008    ``LINES``            RO      48           Lines per channel (``LINES``).
    +0x00    ``CTRL``             RW      0x1          Bit 0 ``enable``: first-time offers are allowed.
@@ -415,6 +423,18 @@ Channel C's registers lie at 0x100 + 0x40 C plus the offset below (0x100,
    +0x24    ``ALERTS``           RO      0            Rising edges of the registered alert.
    +0x28    ``LAUNCH_ERRORS``    RO      0            Launch strobes that were not valid.
    =======  ===================  ======  ===========  ==================================================
+
+``ID`` tells the releases apart, so that software can see the metal
+revision.
+
+.. table:: ``ID`` by release
+
+   ============  ===========
+   Release       ``ID``
+   ============  ===========
+   1.0 to 1.2    0x5744_4231
+   1.3           0x5744_4232
+   ============  ===========
 
 Unused bits read 0 and are ignored on writes. The counters are 32 bits wide,
 wrap, run on ``clk`` and are cleared by a core reset only. An event is counted

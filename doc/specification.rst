@@ -18,6 +18,12 @@ cycle-exact rules are in *Opuwo-WDB interface*, and the chip team's notes in
 The sizes as built follow from synthesis and the floorplan scripts and are
 recorded in *Opuwo-WDB synthesis runs* and *Floorplan*.
 
+This specification describes release 1.3. It is release 1.2 with two
+functional changes made on 1.2's layouts in metal only: the offer word has
+odd parity, and ``ID`` reads 0x5744_4232 (*Opuwo-WDB interface*, sections
+Offer word and Register map). The plan of the change is *Release 1.3 metal
+change*.
+
 Levels and names
 ================
 
@@ -95,7 +101,9 @@ the far channel's beats across the near partition.
 
 Every register resets synchronously or not at all, because the ASAP7 scan flop
 has no asynchronous reset. Valid bits and control state are reset. Wide data,
-byte-enable and address registers are not.
+byte-enable and address registers are not, apart from two registers that
+drive ports: the offer word (``csC_offer``) and the APB read data
+(``apb_prdata``) reset to zero.
 
 Ingress and crossbar
 ====================
@@ -473,7 +481,7 @@ Planned size
 ============
 
 The planned size of each level is the cell count of its final layout, the
-layouts of release 1.2. One partition holds 34,290 placed standard cells and
+layouts of release 1.2, which release 1.3 keeps cell for cell. One partition holds 34,290 placed standard cells and
 the top's own logic 33,460, so the block holds 170,620, against 184,929 in
 release 1.1 (*Area and power recovery*). Spare cells, taps and fill are
 counted apart. Rebuilds of one commit are equal cell for cell, and each change
@@ -607,7 +615,8 @@ Hold buffers
 
 Every SRAM input needs about 50 ps of hold at every corner (typical view only,
 an estimate). About 650 distinct SRAM input nets at about five buffers each
-give about 3,250 hold buffers a partition, and the final layout has 3,283.
+give about 3,250 hold buffers a partition. The final layout of release 1.1
+had 3,283, and that of release 1.2, which release 1.3 keeps, has 1,296.
 As BUFx2 (0.073 um\ :sup:`2`) they take 237 um\ :sup:`2`. Each pin channel leaves
 rows 5.4 um wide and 58.2 um long (314 um\ :sup:`2`) between the halos, so the
 two channels hold the buffers at 38% of their rows, with room for pin access
@@ -728,9 +737,10 @@ Targets
                                      one cycle, steady state
    Drain throughput                  32 GB/s per channel, a launch   testbench ``test=workload``
                                      each cycle                      (``channel_drain_gbps``)
-   Cells                             36,523 placed standard cells a  ``make counts-placed`` on the
-                                     partition, 38,813 of the top's  final layouts (section Planned
-                                     own, 184,905 in all             size)
+   Cells                             at most 172,000 placed          ``make counts-placed`` on the
+                                     standard cells in all, without  final layouts (section Planned
+                                     spares (34,290 a partition and  size), ``make targets``
+                                     33,460 of the top's own)
    SLVT share                        at most 28% of cells at each    own script
                                      level
    Partition utilization, channels   52% at the start, channels at   floorplan check
