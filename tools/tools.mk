@@ -28,7 +28,10 @@ endef
 # runs in the real folder with its inputs one level below. Ports that only the
 # netlist has (scan outputs) are taken off both designs, and the hints come
 # from the synthesis run that made the netlist.
-# $(1) top, $(2) synthesis folder, $(3) work folder, $(4) clocks, $(5) netlist, $(6) ports to take off
+# The reference keeps the modules of $(7) as black boxes, compared at their
+# pins, for a netlist that holds them as boxes too.
+# $(1) top, $(2) synthesis folder, $(3) work folder, $(4) clocks, $(5) netlist, $(6) ports to take off,
+# $(7) modules kept as black boxes
 define prove_equal
 	@echo "prove $(5) equal to the RTL of $(1) in $(3)"
 	@rm -rf $(3)
@@ -36,6 +39,7 @@ define prove_equal
 	@python3 scripts/drop_ports.py --output $(3)/in/net.v $(5) $(6)
 	@cp -r $(2)/stages $(3)/in/stages
 	@$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions $(addprefix --remove-port ,$(6)) \
+	    $(addprefix --blackbox ,$(7)) \
 	    --findings $(3)/in/ref.found -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
 	@python3 tools/eqcheck_job.py --top $(1) --clocks "$(4)" --constant scan_en=0 \
 	    --findings $(3)/in/ref.found --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
