@@ -81,3 +81,28 @@ wdb_chan_eco,setup_slack_ns,0.012144
 wdb_chan_eco,synth_cells,27399
 wdb_chan_eco,timed_endpoints,31544
 wdb_chan_eco,wire_length_um,398907
+wdb_chan_metal,bench_channel_drain_gbps,32
+wdb_chan_metal,bench_ingress_gbps,128
+wdb_chan_metal,bench_ingress_latency_ch0_cycles,5
+wdb_chan_metal,bench_ingress_latency_ch1_cycles,4
+wdb_chan_metal,bench_ingress_latency_ch2_cycles,4
+wdb_chan_metal,bench_ingress_latency_ch3_cycles,5
+wdb_chan_metal,bench_ingress_latency_cycles,5
+wdb_chan_metal,bench_launch_latency_cycles,5
+wdb_chan_metal,cell_area_um2,5206.37
+wdb_chan_metal,core_area_um2,12921.8
+wdb_chan_metal,die_area_um2,13419.7
+wdb_chan_metal,excepted_endpoints,8
+wdb_chan_metal,exceptions,4
+wdb_chan_metal,frozen_cells_added,0
+wdb_chan_metal,frozen_cells_moved,0
+wdb_chan_metal,frozen_cells_removed,0
+wdb_chan_metal,frozen_cells_resized,0
+wdb_chan_metal,frozen_nets_rerouted,3
+wdb_chan_metal,hold_slack_ns,0.006811
+wdb_chan_metal,period_ns,1
+wdb_chan_metal,power_mw,87.1044
+wdb_chan_metal,setup_slack_ns,0.014332
+wdb_chan_metal,synth_cells,27554
+wdb_chan_metal,timed_endpoints,31544
+wdb_chan_metal,wire_length_um,385265

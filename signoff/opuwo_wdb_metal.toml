@@ -856,3 +856,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 7
+
+# The frozen figures again without a bound, so that the runs table records
+# them (a goal with a bound is judged, not recorded)
+[[goal]]
+figure = "frozen_cells_added"
+value = "cells_added"
+
+[[goal]]
+figure = "frozen_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "frozen_cells_moved"
+value = "cells_moved"
+
+[[goal]]
+figure = "frozen_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "frozen_nets_rerouted"
+value = "nets_rerouted"
