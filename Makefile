@@ -119,9 +119,10 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 # Debian packages that the checks use beyond the installed tools
 # The protocol models need the model checker rumur, and the top's sign-off runs
 # the message model for one planted fault. The 1.3 change applies its patches
-# with patch. make signoff and make release install both first on a machine
-# that lacks them.
-PACKAGES := rumur patch
+# with patch, and its own checks run the patched model's tests with pytest.
+# make signoff and make release install them first on a machine that lacks
+# them.
+PACKAGES := rumur patch python3-pytest
 .PHONY: packages
 packages:
 	@missing=""; for package in $(PACKAGES); do \

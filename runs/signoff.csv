@@ -41,6 +41,32 @@ opuwo_wdb_eco,setup_slack_ns,0.097193
 opuwo_wdb_eco,synth_cells,21915
 opuwo_wdb_eco,timed_endpoints,36200
 opuwo_wdb_eco,wire_length_um,309276
+opuwo_wdb_metal,bench_channel_drain_gbps,32
+opuwo_wdb_metal,bench_ingress_gbps,128
+opuwo_wdb_metal,bench_ingress_latency_ch0_cycles,5
+opuwo_wdb_metal,bench_ingress_latency_ch1_cycles,4
+opuwo_wdb_metal,bench_ingress_latency_ch2_cycles,4
+opuwo_wdb_metal,bench_ingress_latency_ch3_cycles,5
+opuwo_wdb_metal,bench_ingress_latency_cycles,5
+opuwo_wdb_metal,bench_launch_latency_cycles,5
+opuwo_wdb_metal,cell_area_um2,4634.36
+opuwo_wdb_metal,core_area_um2,70029
+opuwo_wdb_metal,die_area_um2,71640.7
+opuwo_wdb_metal,excepted_endpoints,672
+opuwo_wdb_metal,exceptions,10
+opuwo_wdb_metal,frozen_cells_added,0
+opuwo_wdb_metal,frozen_cells_moved,0
+opuwo_wdb_metal,frozen_cells_removed,0
+opuwo_wdb_metal,frozen_cells_resized,0
+opuwo_wdb_metal,frozen_nets_rerouted,7
+opuwo_wdb_metal,hold_slack_ns,0.007956
+opuwo_wdb_metal,max_delays_ns,1
+opuwo_wdb_metal,period_ns,1
+opuwo_wdb_metal,power_mw,366.447
+opuwo_wdb_metal,setup_slack_ns,0.074858
+opuwo_wdb_metal,synth_cells,21889
+opuwo_wdb_metal,timed_endpoints,36200
+opuwo_wdb_metal,wire_length_um,303726
 wdb_chan,bench_channel_drain_gbps,32
 wdb_chan,bench_ingress_gbps,128
 wdb_chan,bench_ingress_latency_ch0_cycles,5
