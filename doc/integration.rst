@@ -405,3 +405,58 @@ partition. The budgets of the network ports count from that mean arrival, as
 before. Latencies are sign-off's mean clock arrival at each level's registers, and
 power is sign-off's figure on the testbench's sustained workload at TT, with
 the SRAMs' assumed 2.5 mW each, so it is an estimate.
+
+Release 1.3
+===========
+
+Release 1.3 makes two changes to the function of release 1.2, both in metal
+on 1.2's layouts (*Release 1.3 metal change*):
+
+* Bit 47 of ``csC_offer`` makes the 48 bits odd parity whenever
+  ``csC_offer_valid`` is 1, so the command scheduler must check odd parity
+  (*Opuwo-WDB interface*, section Offer word).
+* ``ID`` reads 0x5744_4232; releases 1.0 to 1.2 read 0x5744_4231
+  (*Opuwo-WDB interface*, register map).
+
+No cell was added, removed, moved or resized at either level, and only M1 to
+M4 and the vias V1 to V3 changed. The masks of V0, V4 and every layer above,
+and the base layers, are those of 1.2. Pins, pin order, outlines, latency and
+throughput are unchanged: the pin order check holds both changed layouts to
+``doc/pin_order.rst``, and the partition's abstract (LEF) equals 1.2's byte
+for byte.
+
+.. table:: Hand-off files of release 1.3 against 1.2
+
+   =================================================  ====================================================================
+   Files                                              Change
+   =================================================  ====================================================================
+   ``opuwo_wdb.gds``, ``wdb_chan.gds``                Replace. M1 to M4 and V1 to V3 change; the partition's four
+                                                      placements take its one changed master.
+   ``opuwo_wdb.v``, ``wdb_chan.v``                    Replace. Spare cells are connected (one at the partition, three at
+                                                      the top); no instance is added or removed.
+   ``*_C.spef``                                       Replace, at both levels.
+   ``*_C.lib``                                        Replace, at both levels. Written again on the changed layouts.
+   ``wdb_chan.lef``                                   Unchanged, byte for byte.
+   ``*.func.sdc``, ``*.shift.sdc``                    Replace. The reference registers of the port delays can differ
+                                                      (below); the clock latencies are 1.2's.
+   ``scan_chains.csv``                                Same chains, lengths and order.
+   =================================================  ====================================================================
+
+Scan patterns of 1.2 must not be reused: the chains are unchanged, but bit
+47 of the offer word and bits 1:0 of the read data capture other values, so
+patterns and their expected responses have to be generated again from the
+1.3 netlists.
+
+Timing at the ports moved little. Timed with the flow's constraints at SS and
+FF in both modes, no port of the partition moved by more than 0.15 ps and no
+port of the block by more than 0.5 ps, except the ``apb_paddr`` inputs,
+which lose up to 84 ps of their 5.4 ns of setup slack through the ``ID``
+decode (``make metal-port-delta``). In flat timing with the changed
+partition in all four placements, the worst slack stays +12.2 ps of setup
+at SS and +10.1 ps of hold at FF, and the least port margin to a budget is
+23.16 ps (23.43 ps in 1.2). The budgets count from the register nearest the
+mean clock arrival, and the change of coupling on two of the partition's
+clock nets moved that choice to another register at SS and at FF, so
+partition port margins move by up to 20.6 ps although no port path changed.
+Power and drop are those of 1.2 (366.4 mW for the block, 1.49% and 1.61%
+across the top).

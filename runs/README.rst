@@ -62,6 +62,8 @@ The records named in the last column, by their titles, hold the paths, the diagn
    47   opuwo_wdb     sign-off      +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.2
    48   wdb_chan      release       +13.6 ps    0          +6.7 ps   0         pass   34,290    Release 1.2
    49   opuwo_wdb     release       +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.2
+   50   wdb_chan      1.3 change    +14.3 ps    0          +6.8 ps   0         pass   34,290    Release 1.3 metal change
+   51   opuwo_wdb     1.3 change    +74.9 ps    0          +8.0 ps   0         pass   33,460    Release 1.3 metal change
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -138,3 +140,13 @@ the whole sign-offs of its ``make signoff`` and then the release bars of
 ``make release``, all at SIGNOFF PASS on layouts equal to those of rows 42
 to 45, with the same figures. Their cells leave out the spare cells, as in
 rows 42 to 45.
+
+Rows 50 and 51 are the whole sign-offs of the release 1.3 change
+configurations (``wdb_chan_metal`` and ``opuwo_wdb_metal``) in the
+development build of commits 31c2bfe and 86d800c, on the layouts that the
+metal stages made from layouts equal to those of rows 46 to 49. Both ended
+SIGNOFF PASS with ``--record``, which added their rows to
+``runs/signoff.csv``, with the frozen figures (no cell added, removed, moved
+or resized; 3 and 7 nets rerouted). The partition's setup moved by 0.7 ps
+because its port budgets count from another reference register, as *Release
+1.3 metal change* explains.
