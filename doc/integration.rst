@@ -438,7 +438,7 @@ for byte.
    ``*_C.lib``                                        Replace, at both levels. Written again on the changed layouts.
    ``wdb_chan.lef``                                   Unchanged, byte for byte.
    ``*.func.sdc``, ``*.shift.sdc``                    Replace. The reference registers of the port delays can differ
-                                                      (below); the clock latencies are 1.2's.
+                                                      (below); sign-off's mean clock arrivals are 1.2's.
    ``scan_chains.csv``                                Same chains, lengths and order.
    =================================================  ====================================================================
 
