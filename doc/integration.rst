@@ -460,3 +460,12 @@ clock nets moved that choice to another register at SS and at FF, so
 partition port margins move by up to 20.6 ps although no port path changed.
 Power and drop are those of 1.2 (366.4 mW for the block, 1.49% and 1.61%
 across the top).
+
+The views of release 1.3 come from ``make handoff`` in the release's clean
+clone (commit 2220cb1, *Release 1.3* in ``runs/``). Their clock sessions give
+the latencies of the table in section Hand-off views within 0.1 ps (the
+partition's ``clk`` at FF reads 113.0 ps to the mean and 113.1 ps to the
+reference register), and their stand-alone constraints reproduced the flow's
+slack on every port: setup at SS 12.19 and 4,511.48 ps at the partition and
+74.00 and 107.66 ps at the top (func and shift), hold at FF 10.06 and
+10.02 ps.

@@ -64,6 +64,14 @@ The records named in the last column, by their titles, hold the paths, the diagn
    49   opuwo_wdb     release       +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.2
    50   wdb_chan      1.3 change    +14.3 ps    0          +6.8 ps   0         pass   34,290    Release 1.3 metal change
    51   opuwo_wdb     1.3 change    +74.9 ps    0          +8.0 ps   0         pass   33,460    Release 1.3 metal change
+   52   wdb_chan      sign-off      +13.6 ps    0          +6.7 ps   0         pass   34,290    Release 1.3
+   53   opuwo_wdb     sign-off      +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.3
+   54   wdb_chan      1.3 change    +14.3 ps    0          +6.8 ps   0         pass   34,290    Release 1.3
+   55   opuwo_wdb     1.3 change    +74.9 ps    0          +8.0 ps   0         pass   33,460    Release 1.3
+   56   wdb_chan      1.3 release   +14.3 ps    0          +6.8 ps   0         pass   34,290    Release 1.3
+   57   opuwo_wdb     1.3 release   +74.9 ps    0          +8.0 ps   0         pass   33,460    Release 1.3
+   58   wdb_chan      release       +13.6 ps    0          +6.7 ps   0         pass   34,290    Release 1.3
+   59   opuwo_wdb     release       +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.3
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -150,3 +158,10 @@ SIGNOFF PASS with ``--record``, which added their rows to
 or resized; 3 and 7 nets rerouted). The partition's setup moved by 0.7 ps
 because its port budgets count from another reference register, as *Release
 1.3 metal change* explains.
+
+Rows 52 to 59 are release 1.3 (commit 2220cb1), from one clean clone of it:
+the four whole sign-offs of its ``make signoff`` (1.2's two configurations,
+then the two change configurations) and then the release bars of ``make
+release`` (the change configurations first), all at SIGNOFF PASS on layouts
+equal to those of rows 46 to 51, with the same figures. The change rows held
+no cell added, removed, moved or resized, with 3 and 7 nets rerouted.
