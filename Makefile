@@ -28,8 +28,6 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
-include eco/eco.mk
-include eco/layout.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-chan synth-top synth-flat counts equiv-chan equiv-chan-place bench early-chan early-top
@@ -118,10 +116,9 @@ early-top: $(SYNTH_DIR)/opuwo_wdb/synth.v
 
 # Debian packages that the checks use beyond the installed tools
 # The protocol models need the model checker rumur, and the top's sign-off runs
-# the message model for one planted fault. The 1.3 change applies its patches
-# with patch, and its own checks run the patched model's tests with pytest.
-# make signoff and make release install them first on a machine that lacks
-# them.
+# the message model for one planted fault. The planted faults are applied with
+# patch, and the reference model's tests run with pytest. make signoff and make
+# release install them first on a machine that lacks them.
 PACKAGES := rumur patch python3-pytest
 .PHONY: packages
 packages:
@@ -137,24 +134,20 @@ packages:
 	{ tail -20 /tmp/opuwo-packages.log; echo "packages: could not install$$missing"; exit 1; }
 
 # Sign-off from the committed files
-# make signoff rebuilds both levels of 1.2 to GDS with their views, pictures
-# and cell counts, then makes the 1.3 metal change on those layouts. It runs
-# the whole sign-off of the four configurations one at a time, 1.2 first and
-# the partition ahead of the top, and then the project's own checks on the 1.2
-# layouts and on the changed ones. Every step runs, and the target fails if
-# any of them fails or a verdict is not SIGNOFF PASS.
-SIGNOFF_LEVELS = wdb_chan opuwo_wdb wdb_chan_metal opuwo_wdb_metal
+# make signoff rebuilds both levels to GDS with their views, pictures and cell
+# counts. It runs the whole sign-off of both levels one at a time, the
+# partition first, and then the project's own checks. Every step runs, and the
+# target fails if any of them fails or a verdict is not SIGNOFF PASS.
+SIGNOFF_LEVELS = wdb_chan opuwo_wdb
 .PHONY: signoff results signoff-all own-checks pin-order-check
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) packages || status=1; \
 	$(MAKE) results || status=1; \
-	$(MAKE) metal-results || status=1; \
 	$(MAKE) signoff-all || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) metal-own-checks || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: all four configurations SIGNOFF PASS, own checks passed"; \
+	if [ $$status = 0 ]; then echo "signoff: both levels SIGNOFF PASS, own checks passed"; \
 	else echo "signoff: FAIL, see the steps above"; fi; exit $$status
 
 results:
@@ -171,11 +164,11 @@ signoff-all:
 	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; exit $$status
 
-# Release bars of the four configurations, after make signoff and make handoff
-# Each configuration runs into a folder of its own, so that the sign-off reports of
+# Release bars of both levels, after make signoff and make handoff
+# Each level runs into a folder of its own, so that the sign-off reports of
 # make signoff stay beside it. Nothing may be open at a release, and a release
 # compares its figures with the committed record, so it writes none itself.
-RELEASE_LEVELS ?= wdb_chan opuwo_wdb wdb_chan_metal opuwo_wdb_metal
+RELEASE_LEVELS ?= wdb_chan opuwo_wdb
 .PHONY: release
 release: packages
 	@mkdir -p $(BUILD)/release
@@ -215,11 +208,8 @@ unit:
 .PHONY: ci model-tests unit mutants coverage
 ci:
 	$(MAKE) model-tests
-	$(MAKE) eco-model-tests
 	$(MAKE) unit
-	$(MAKE) eco-unit
 	$(MAKE) bench
-	$(MAKE) eco-bench
 	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) ci-place

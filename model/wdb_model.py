@@ -38,7 +38,7 @@ REPLAY = "replay"
 REG_ID = 0x000
 REG_STATUS = 0x004
 REG_LINES = 0x008
-ID_VALUE = 0x57444231
+ID_VALUE = 0x57444232
 CHANNEL_BASE = 0x100
 CHANNEL_STRIDE = 0x40
 CHANNEL_REGISTERS = {
@@ -173,11 +173,11 @@ def parity(value):
 
 def offer_word(line, address, partial, replay):
     word = (address & ((1 << 38) - 1)) | ((line & 0x7F) << 38) | (int(partial) << 45) | (int(replay) << 46)
-    return word | (parity(word) << 47)
+    return word | ((parity(word) ^ 1) << 47)
 
 
 def parse_offer(word):
-    if parity(word):
+    if not parity(word):
         raise ValueError("offer parity error: %012x" % word)
     return {
         "address": word & ((1 << 38) - 1),

@@ -1,13 +1,12 @@
 # Hand-off views of both levels for chip integration
 
-# Release 1.3 is the metal change on both levels of 1.2, and its views are
-# built from the changed layouts. The scan chains are stitched in 1.2's
+# The views are built from the final layouts. The scan chains are stitched in
 # placement, so their stitch log is that stage's.
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan_metal
-HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb_metal
-HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb_metal/6_final.gds
+HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan
+HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb
+HANDOFF_TOP_GDS ?= $(BUILD)/flow/opuwo_wdb/6_final.gds
 HANDOFF_CHAN_STITCH_LOG ?= $(BUILD)/flow/wdb_chan/3_place.log
 HANDOFF_TOP_STITCH_LOG ?= $(BUILD)/flow/opuwo_wdb/3_place.log
 TIMER ?= sta

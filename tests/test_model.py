@@ -167,11 +167,25 @@ def test_offer_word_parity():
         partial = generator.randrange(2)
         replay = generator.randrange(2)
         word = wm.offer_word(line, address_value, partial, replay)
-        assert bin(word).count("1") % 2 == 0
+        assert bin(word).count("1") % 2 == 1
         assert wm.parse_offer(word) == {"address": address_value, "line": line,
                                         "partial": partial, "replay": replay}
         with pytest.raises(ValueError):
             wm.parse_offer(word ^ (1 << generator.randrange(48)))
+
+
+def test_offer_word_examples():
+    print("offer words carry odd parity")
+    assert wm.offer_word(0, 0, 0, 0) == 1 << 47
+    assert wm.offer_word(0, 1, 0, 0) == 1
+    assert wm.offer_word(127, (1 << 38) - 1, 1, 1) == (1 << 47) - 1
+    with pytest.raises(ValueError):
+        wm.parse_offer(0)
+
+
+def test_id_value():
+    print("ID reads WDB2")
+    assert wm.ID_VALUE.to_bytes(4, "big") == b"WDB2"
 
 
 def test_steering():

@@ -394,7 +394,7 @@ module chan_tb;
     line = int'(cs_offer[44:38]);
     replay = cs_offer[46];
     partial = cs_offer[45];
-    if (^cs_offer !== 1'b0) fail("offer parity is odd");
+    if (^cs_offer !== 1'b1) fail("offer parity is even");
     if (line >= LINES) begin
       fail($sformatf("offer names line %0d", line));
       return;
@@ -1063,6 +1063,7 @@ module chan_tb;
     model_reset();
     $display("  reset with %0d lines held by the scheduler", cs_line.size());
     wait_cycles(3);
+    if (cs_offer_valid !== 1'b0 || cs_offer !== '0) fail("offer register is not cleared by the reset");
     rst_n = 1'b1;
     model_on = 1'b1;
     wait_cycles(2000);
