@@ -146,6 +146,7 @@ module chan_tb;
   localparam int HISTORY = 256;
   logic [LINES-1:0] h_open [HISTORY];
   logic [LINES-1:0] h_pending [HISTORY];
+  logic [LINES-1:0] h_merge [HISTORY];
   logic [LINES-1:0] h_drain [HISTORY];
   logic [LINES-1:0] h_replay [HISTORY];
   int h_cycle [HISTORY];
@@ -312,8 +313,8 @@ module chan_tb;
   endfunction
 
   // Check that a new offer is the round-robin choice of a recent cycle
-  // The selection takes up to three cycles and can wait behind a presented offer, so any cycle since
-  // two loads back counts, without the lines offered after it. Pending writes and the drain condition
+  // The selection takes up to three cycles, so any cycle since two loads back counts, without the lines
+  // offered after it. Pending writes and the drain condition
   // are taken from that cycle, from the cycle before the offer or not at all, because the offer stage
   // tests them again.
   task automatic check_order(input int line, input bit replay);
@@ -327,6 +328,7 @@ module chan_tb;
     bit drain_all;
     logic [LINES-1:0] drain_now;
     logic [LINES-1:0] in_flight;
+    logic [LINES-1:0] recent;
     string detail;
     drain_all = (s_threshold == 0) || (s_timeout == 0) || (s_open_count >= s_threshold);
     for (int k = 0; k < LINES; k++) drain_now[k] = drain_all || (model_age(k, cycle - 1) >= s_timeout);
@@ -339,14 +341,19 @@ module chan_tb;
       if (h < 0 || h_cycle[slot] != h) continue;
       in_flight = '0;
       foreach (loaded_cycle[i]) if (loaded_cycle[i] > h) in_flight[loaded_line[i]] = 1'b1;
+      // Lines merged two or three cycles before are left out of the picks
+      recent = '0;
+      for (int back = 2; back <= 3; back++) begin
+        if (h - back >= 0 && h_cycle[(h - back) % HISTORY] == h - back) recent |= h_merge[(h - back) % HISTORY];
+      end
       if (replay) begin
         strict_choice = choose(h_replay[slot] & ~in_flight, rr_pointer);
         late_choice = strict_choice;
         drained_choice = strict_choice;
         broad_choice = strict_choice;
       end else begin
-        strict_choice = choose(h_open[slot] & ~h_pending[slot] & h_drain[slot] & ~in_flight, rr_pointer);
-        late_choice = choose(h_open[slot] & ~h_pending[slot] & drain_now & ~in_flight, rr_pointer);
+        strict_choice = choose(h_open[slot] & ~h_pending[slot] & ~recent & h_drain[slot] & ~in_flight, rr_pointer);
+        late_choice = choose(h_open[slot] & ~h_pending[slot] & ~recent & drain_now & ~in_flight, rr_pointer);
         drained_choice = choose(h_open[slot] & h_drain[slot] & ~in_flight, rr_pointer);
         broad_choice = choose(h_open[slot] & ~in_flight, rr_pointer);
       end
@@ -379,6 +386,7 @@ module chan_tb;
     for (int k = 0; k < LINES; k++) begin
       h_open[slot][k] = (s_state[k] == M_OPEN) && !s_held[k] && s_enable;
       h_pending[slot][k] = (s_merge_line == k) || (s_write_line == k);
+      h_merge[slot][k] = (s_merge_line == k);
       h_drain[slot][k] = drain_all || (model_age(k, cycle) >= s_timeout);
       h_replay[slot][k] = (s_state[k] == M_REPLAY);
     end
