@@ -65,6 +65,8 @@ and each reset passes a two-flop synchronizer in its own domain.
 * Hold ``rst_n`` low for at least two ``clk`` periods and ``apb_presetn`` low
   for at least two ``apb_pclk`` periods. Either may be asserted and released
   at any time, alone or together, in any order.
+* Either clock may stop while its reset is released. A configuration transfer
+  or a counter read then waits until both run.
 * At power-up, hold each reset for at least four periods of its own clock.
   Every register starts unknown, and the four-state check (see *Scan and
   four-state checks*) showed ``apb_pready`` and ``apb_pslverr`` unknown

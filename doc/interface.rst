@@ -79,7 +79,7 @@ The APB budgets are on ``apb_pclk``. In the shift mode both clocks run at
 10 ns, ``scan_en`` is held at 1, and every port has 4 ns for input and output.
 ``scan_out`` is defined only while ``scan_en`` is high. In the func mode it
 carries the last flop of each chain, and the tester does not read it, so it
-has no timing there.
+has no timing there. In the func mode ``scan_in`` is ignored.
 The two resets are asynchronous at the ports and have a maximum delay of one
 ``clk`` period to their synchronizers.
 
@@ -183,7 +183,12 @@ after a reset. The drain condition and the order of offers are given in the
 *Opuwo-WDB specification*, section Drain scheduler. Because the selection is
 pipelined over up to three cycles, the cycle in which an eligible line is
 presented is not fixed, and a testbench checks the order against a model that
-allows for that delay. An offer is new in a cycle when ``csC_offer_valid`` is 1
+allows for that delay. A line that has been a candidate for 6 cycles is not
+passed over against that order, and while ``csC_offer_valid`` is 0 an offer is
+presented within 12 cycles of a line becoming a candidate. A merge that reaches
+a chosen line within two cycles of its choice adds 2 cycles to that delay, so
+merges that keep reaching each new choice hold offers back for as long as they
+go on (*Opuwo-WDB specification*, section Drain scheduler). An offer is new in a cycle when ``csC_offer_valid`` is 1
 and either was 0 or saw a handshake in the cycle before. These rules are exact:
 
 * A line becomes REPLAY in cycle *a* + 2 when ``phyC_alert`` was 1 in cycle
@@ -375,9 +380,11 @@ which the second burst is on the bus, and let W be the ``WINDOW`` value in use.
 ``ALERTS`` counts the rising edges of the registered alert. A level that is
 already 1 when the core leaves reset counts once.
 
-When ``WINDOW`` is lowered while lines are in their window, the lines whose new
-window has passed are freed one a cycle, oldest first, and an alert still
-replays every line not yet freed. With W unchanged, the cycles above are exact.
+A new ``WINDOW`` applies to every line not yet freed, whether it is lowered or
+raised. When ``WINDOW`` is lowered while lines are in their window, the lines
+whose new window has passed are freed one a cycle, oldest first, and an alert
+still replays every line not yet freed. With W unchanged, the cycles above are
+exact.
 
 APB slave
 =========
@@ -485,6 +492,8 @@ edge through a request and acknowledge handshake with held data. A transfer
 starts after every configuration write, after the APB reset ends, and whenever
 the core asks for its configuration, which it does from its reset until it has
 loaded one. Writes that arrive while a transfer runs are carried by the next.
+The transfer that carries the last write is acknowledged within 24
+``apb_pclk`` periods of that write.
 
 Ingress (``nwN_ready``) and new offers need the core to run on an acknowledged
 configuration. After a reset of either domain they stay off until the first
@@ -494,8 +503,10 @@ transfer after that reset is acknowledged, and they resume within 24
 Each reset is synchronized in its own domain by two flops, so the logic behind a
 port enters and leaves reset 2 or 3 rising edges of its clock after the reset
 port changes. In the cycles before the synchronized reset takes hold, a port
-may still take a transfer, and the reset discards its effect. The least reset
-widths are in *Opuwo-WDB integration notes*, section Clocks and resets.
+may still take a transfer, and the reset discards its effect, except that a
+configuration write taken before an APB reset can still reach the core, which
+uses it until the transfer after the reset brings the reset values. The least
+reset widths are in *Opuwo-WDB integration notes*, section Clocks and resets.
 
 .. list-table:: Resets of one domain
    :header-rows: 1
@@ -581,8 +592,12 @@ accept either.
        transfer carries the values that the registers hold when it starts.
        Each transfer loads all channels at one core edge.
    * - A counter read during which the core is reset
-     - Free. It ends with ``apb_pslverr`` and 0, or with the value captured
-       after the reset.
+     - Free. It ends with ``apb_pslverr`` and 0, or with the count of one
+       cycle during the access, before or after the reset.
+   * - An APB access in flight when ``apb_presetn`` falls, from a master that
+       is not reset with the block
+     - It ends before the reset takes hold, or it has wait states until the
+       APB side leaves reset and then completes as usual.
    * - An APB access in the first cycle after the APB reset ends
      - It has wait states until the APB side leaves reset (2 or 3
        ``apb_pclk`` edges), then completes as usual.
@@ -593,7 +608,8 @@ accept either.
    * - A beat or a launch strobe in the first cycle after the core reset ends
      - No beat is taken until the configuration transfer, and no offer is
        presented. A strobe is decided against the cleared lines and is a
-       launch error.
+       launch error. The core reset ends 2 or 3 cycles after ``rst_n`` rises,
+       and a strobe before then is ignored and not counted.
 
 Partition ports
 ===============
@@ -601,67 +617,65 @@ Partition ports
 The partition ``wdb_chan`` holds one channel. Its master is drawn with its inner
 edge (toward the spine) on the east, and ``u_chan2`` and ``u_chan3`` are
 mirrored. ``rst_n`` is the core's synchronized reset, and every port is on
-``clk``. Budgets count from the mean clock arrival at the partition's
-registers. Each holds in all four placements, and flat timing across both
-levels checks them. They are derived in *Opuwo-WDB partition port budgets*.
+``clk``. The budget of every port, with its minimum and its value in the shift
+mode, is given in *Opuwo-WDB partition port budgets*. Budgets count from the
+mean clock arrival at the partition's registers, each holds in all four
+placements, and flat timing across both levels checks them.
 
 .. table:: Ports of ``wdb_chan``
 
-   ======================  ====  =====  =====  ==============  ================================================
-   Port                    Dir   Width  Edge   Budget (func)   Meaning
-   ======================  ====  =====  =====  ==============  ================================================
-   ``clk``                 in    1      inner  clock           Core clock.
-   ``rst_n``               in    1      inner  input 400 ps    Synchronous reset, active low.
-   ``in_valid``            in    1      inner  input 600 ps    A beat for this channel.
-   ``in_addr``             in    38     inner  input 600 ps    Line address bits 39 to 2. Bits 1 and 0 are the
-                                                               bank group.
-   ``in_data``             in    512    inner  input 600 ps    Beat data.
-   ``in_be``               in    64     inner  input 600 ps    Beat byte enables.
-   ``in_credit``           out   2      inner  output 450 ps   Credits returned in this cycle, 0 to 2. Registered.
-   ``ft_in_valid``         in    1      inner  input 600 ps    Beat for the far channel. The ``ft_in_*`` ports are
-                                                               tied to 0 in the far partitions.
-   ``ft_in_addr``          in    38     inner  input 600 ps    Its address.
-   ``ft_in_data``          in    512    inner  input 600 ps    Its data.
-   ``ft_in_be``            in    64     inner  input 600 ps    Its byte enables.
-   ``ft_out_valid``        out   1      outer  output 500 ps   ``ft_in_valid`` one cycle later. The ``ft_out_*``
-                                                               ports are open in the far partitions.
-   ``ft_out_addr``         out   38     outer  output 500 ps   ``ft_in_addr`` one cycle later.
-   ``ft_out_data``         out   512    outer  output 500 ps   ``ft_in_data`` one cycle later.
-   ``ft_out_be``           out   64     outer  output 500 ps   ``ft_in_be`` one cycle later.
-   ``cs_offer_valid``      out   1      north  output 620 ps   As ``csC_offer_valid``.
-   ``cs_offer``            out   48     north  output 620 ps   As ``csC_offer``.
-   ``cs_offer_ready``      in    1      north  input 600 ps    As ``csC_offer_ready``.
-   ``cs_launch_valid``     in    1      north  input 600 ps    As ``csC_launch_valid``.
-   ``cs_launch_line``      in    7      north  input 600 ps    As ``csC_launch_line``.
-   ``cs_launch_burst``     in    1      north  input 600 ps    As ``csC_launch_burst``.
-   ``phy_wrdata_en``       out   1      south  output 520 ps   As ``phyC_wrdata_en``.
-   ``phy_wrdata``          out   336    south  output 520 ps   As ``phyC_wrdata``.
-   ``phy_wrdata_mask``     out   32     south  output 520 ps   As ``phyC_wrdata_mask``.
-   ``phy_alert``           in    1      south  input 500 ps    As ``phyC_alert``.
-   ``cfg_run``             in    1      inner  input 400 ps    The core runs on an acknowledged configuration.
-                                                               New offers need it.
-   ``cfg_enable``          in    1      inner  input 400 ps    ``CTRL.enable`` of this channel.
-   ``cfg_window``          in    6      inner  input 400 ps    ``WINDOW`` of this channel.
-   ``cfg_threshold``       in    8      inner  input 400 ps    ``DRAIN_THRESHOLD`` of this channel.
-   ``cfg_timeout``         in    6      inner  input 400 ps    ``DRAIN_TIMEOUT`` of this channel.
-   ``evt_write``           out   1      inner  output 400 ps   A beat allocated a new line.
-   ``evt_merge``           out   1      inner  output 400 ps   A beat merged into an OPEN line.
-   ``evt_offer``           out   1      inner  output 400 ps   An offer was accepted.
-   ``evt_burst``           out   1      inner  output 400 ps   A launch was valid.
-   ``evt_replay``          out   1      inner  output 400 ps   An offer with the replay bit was accepted.
-   ``evt_alert``           out   1      inner  output 400 ps   The registered alert rose.
-   ``evt_launch_error``    out   1      inner  output 400 ps   A launch was not valid.
-   ``scan_en``             in    1      inner  held at 0       Scan shift enable.
-   ``scan_in``             in    8      inner  shift only      Chains 0 to 7.
-   ``scan_out``            out   8      inner  shift only      Chains 0 to 7, 0 in the RTL.
-   ======================  ====  =====  =====  ==============  ================================================
+   ======================  ====  =====  =====  ================================================
+   Port                    Dir   Width  Edge   Meaning
+   ======================  ====  =====  =====  ================================================
+   ``clk``                 in    1      inner  Core clock.
+   ``rst_n``               in    1      inner  Synchronous reset, active low.
+   ``in_valid``            in    1      inner  A beat for this channel.
+   ``in_addr``             in    38     inner  Line address bits 39 to 2. Bits 1 and 0 are the
+                                               bank group.
+   ``in_data``             in    512    inner  Beat data.
+   ``in_be``               in    64     inner  Beat byte enables.
+   ``in_credit``           out   2      inner  Credits returned in this cycle, 0 to 2. Registered.
+   ``ft_in_valid``         in    1      inner  Beat for the far channel. The ``ft_in_*`` ports are
+                                               tied to 0 in the far partitions.
+   ``ft_in_addr``          in    38     inner  Its address.
+   ``ft_in_data``          in    512    inner  Its data.
+   ``ft_in_be``            in    64     inner  Its byte enables.
+   ``ft_out_valid``        out   1      outer  ``ft_in_valid`` one cycle later. The ``ft_out_*``
+                                               ports are open in the far partitions.
+   ``ft_out_addr``         out   38     outer  ``ft_in_addr`` one cycle later.
+   ``ft_out_data``         out   512    outer  ``ft_in_data`` one cycle later.
+   ``ft_out_be``           out   64     outer  ``ft_in_be`` one cycle later.
+   ``cs_offer_valid``      out   1      north  As ``csC_offer_valid``.
+   ``cs_offer``            out   48     north  As ``csC_offer``.
+   ``cs_offer_ready``      in    1      north  As ``csC_offer_ready``.
+   ``cs_launch_valid``     in    1      north  As ``csC_launch_valid``.
+   ``cs_launch_line``      in    7      north  As ``csC_launch_line``.
+   ``cs_launch_burst``     in    1      north  As ``csC_launch_burst``.
+   ``phy_wrdata_en``       out   1      south  As ``phyC_wrdata_en``.
+   ``phy_wrdata``          out   336    south  As ``phyC_wrdata``.
+   ``phy_wrdata_mask``     out   32     south  As ``phyC_wrdata_mask``.
+   ``phy_alert``           in    1      south  As ``phyC_alert``.
+   ``cfg_run``             in    1      inner  The core runs on an acknowledged configuration.
+                                               New offers need it.
+   ``cfg_enable``          in    1      inner  ``CTRL.enable`` of this channel.
+   ``cfg_window``          in    6      inner  ``WINDOW`` of this channel.
+   ``cfg_threshold``       in    8      inner  ``DRAIN_THRESHOLD`` of this channel.
+   ``cfg_timeout``         in    6      inner  ``DRAIN_TIMEOUT`` of this channel.
+   ``evt_write``           out   1      inner  A beat allocated a new line.
+   ``evt_merge``           out   1      inner  A beat merged into an OPEN line.
+   ``evt_offer``           out   1      inner  An offer was accepted.
+   ``evt_burst``           out   1      inner  A launch was valid.
+   ``evt_replay``          out   1      inner  An offer with the replay bit was accepted.
+   ``evt_alert``           out   1      inner  The registered alert rose.
+   ``evt_launch_error``    out   1      inner  A launch was not valid.
+   ``scan_en``             in    1      inner  Scan shift enable, held at 0 in the func mode.
+   ``scan_in``             in    8      inner  Chains 0 to 7, used in the shift mode only.
+   ``scan_out``            out   8      inner  Chains 0 to 7, used in the shift mode only, 0 in
+                                               the RTL.
+   ======================  ====  =====  =====  ================================================
 
-Every budget above is a maximum, and the minimum is 0, except that
-``ft_out_*`` must not change until 30 ps after the mean clock arrival (a
-minimum output delay of -30 ps), so that a far partition whose clock comes up
-to 30 ps later still holds its ``in_*`` registers. In the func mode
-``scan_en`` and ``scan_in`` are held at 0 by case analysis, and paths to
-``scan_out`` are false. In the shift mode every input and output has 4.5 ns.
+In the func mode ``scan_en`` and ``scan_in`` are held at 0 by case analysis,
+and paths to ``scan_out`` are false.
 
 Pin sides and order
 -------------------

@@ -200,16 +200,17 @@ Drain scheduler
 A line is a first-time candidate when it is OPEN, not held, the channel's
 enable is set, no write to it is in the lookup stage or the write register, and
 its drain condition holds. The drain condition holds when ``DRAIN_THRESHOLD``
-or ``DRAIN_TIMEOUT`` is 0, when the number of OPEN lines reaches the threshold,
-or when the line's age reaches the timeout. The age counts cycles since
-allocation in six bits and stops at 63. Reset values (both 0) drain every line
-at once.
+or ``DRAIN_TIMEOUT`` is 0, when the number of OPEN lines in that cycle, held
+lines included, reaches the threshold, or when the line's age reaches the
+timeout. The age is 0 in the first cycle in which the line is OPEN, counts
+cycles in six bits and stops at 63. Reset values (both 0) drain every line at
+once.
 
 Lines in the REPLAY state are replay candidates, whatever the enable. While any
 replay candidate exists, only replay candidates are considered. The scheduler
 visits the bank groups in round-robin order, starting after the last bank group
-offered, and within the chosen bank group takes the oldest candidate by
-allocation order.
+offered, and at bank group 0 after a core reset, and within the chosen bank
+group takes the oldest candidate by allocation order.
 
 Allocation order is kept as a rank for each line (``wdb_age_rank``). The
 allocated lines hold the ranks 0 to count - 1 in the order of their allocation,
@@ -224,8 +225,9 @@ The selection takes three stages.
    =====  =========================================================================
    Stage  Work
    =====  =========================================================================
-   1      Drain condition of every line, bank group by round robin and, within
-          it, the candidates with the lowest top rank digit
+   1      Drain condition of every line, pending and recent writes, bank group
+          by round robin and, within it, the candidates with the lowest top rank
+          digit
    2      The oldest of those by every rank digit, against the present ranks
    3      Check against the present line states, the drain condition and pending
           writes, then load the offer register
@@ -237,15 +239,35 @@ wrong class is dropped in stage 3, which uses the present class, so a line that
 is REPLAY in cycle *n* - 1 still makes the offer that is new in cycle *n*, if
 any, a replay offer.
 
+Both picks of stage 1 leave out the lines with a write in the lookup stage or
+the write register, which stage 3 would drop, and the lines merged two or three
+cycles before. Without that, lines that take a write every few cycles would be
+chosen and dropped in turn while older candidates wait. A line left out for a
+recent merge has been a candidate for at most 2 cycles when the pick is made,
+and an offer is presented 3 cycles after its pick, so a line that has been a
+candidate for 6 cycles is never passed over.
+
 The round-robin pointer moves only when the offer register is loaded, to the
 bank group of that offer. Stage 2 compares every rank digit with the present
 ranks, because a line freed after stage 1 moves the younger ranks down and can
-carry the oldest candidate across a digit boundary. When stage 3 drops its
-choice (a merge to the line is in the lookup stage or the write register, the
-replay class changed, or the line is no longer a candidate), stages 1 and 2
-are loaded in the same cycle with a second pick that stage 1 keeps, taken from
-the bank group after the last one offered and the present replay class. The
-next choice is then checked two cycles after the drop.
+carry the oldest candidate across a digit boundary. When stage 3 does not load
+its choice, stages 1 and 2 are loaded in the same cycle with a second pick,
+taken from the bank group after the last one offered, with the present replay
+class. That happens when stage 3 drops the choice (a merge to the line is in
+the lookup stage or the write register, the replay class changed, or the line
+is no longer a candidate), and also when the offer register is full and not
+being accepted or the core does not run. A dropped line is not in the second
+pick's set, and a choice that waits behind a presented offer is picked again
+from the present state. The next choice is checked two cycles later, so an
+offer is presented 3 cycles after its pick, whatever the stall before it.
+
+A write that reaches the chosen line in the two cycles after its pick still
+drops the choice, and each drop delays the next offer by 2 cycles. Writes to
+several lines of the channel that keep reaching each new choice in this way,
+for example three lines merged in turn every second cycle, hold back the
+channel's offers for as long as they go on. A selection that kept every line
+that has waited 6 cycles in order could not prevent that either, because such
+a line must be picked two cycles before the check that a write can fail.
 
 Offers can be presented in consecutive cycles while ``csC_offer_ready`` stays
 high. When every candidate lies in one bank group, the worst case is one offer
@@ -360,8 +382,10 @@ where it is ``STATUS.core_reset``.
    ============================  ================================  ================================
    Lines, queues, credits        cleared, credits back to          kept, and traffic goes on
                                  ``LINES``
-   Core configuration copy       reset values, then the APB        kept until the transfer brings
-                                 values by a transfer              the reset values
+   Core configuration copy       reset values, then the APB        kept, or loaded by a transfer
+                                 values by a transfer              begun before the reset, until
+                                                                   the transfer brings the reset
+                                                                   values
    APB registers                 kept                              reset values
    Counters                      cleared                           kept
    Handshakes                    core side cleared, the APB side   APB side cleared, a new
