@@ -419,6 +419,46 @@ proc size_port_buffers_for_hold {delay_cells hold_margin setup_margin} {
   }
 }
 
+# Shorten the hold pads of paths that miss setup
+# Hold repair pads a path for its register's clock as the tree stood before
+# routing, and the routed tree can leave the pad too long for setup while hold
+# has slack to give. Along each path under the setup margin, a pad cell takes
+# the next faster delay cell, one step at a time, while the path's setup at SS
+# gains and its hold at FF keeps the margin. Returns the changed instances.
+proc shorten_hold_pads {delay_cells setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set changed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      set inst [$block findInst [file dirname $name]]
+      if {$inst eq "NULL" || ![string match hold* [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set step [lsearch -exact $delay_cells [[$inst getMaster] getName]]
+      while {$step > 0 && [get_property $end slack_max] < $setup_margin} {
+        set master [[$inst getMaster] getName]
+        set setup [get_property $end slack_max]
+        $inst swapMaster [$db findMaster [lindex $delay_cells [expr {$step - 1}]]]
+        if {[get_property $end slack_max] <= $setup || [get_property $end slack_min] < $hold_margin} {
+          $inst swapMaster [$db findMaster $master]
+          break
+        }
+        incr step -1
+        if {[lsearch -exact $changed $inst] < 0} {
+          lappend changed $inst
+        }
+      }
+    }
+  }
+  foreach inst $changed {
+    puts "hold pads: [$inst getName] now [[$inst getMaster] getName]"
+  }
+  return $changed
+}
+
 # Place spare cell groups evenly over a region
 # Each group holds the cells of spare_cells and one tie cell that holds all
 # their inputs low, the flop's clock and data among them, so that no spare

@@ -51,7 +51,7 @@ TOP_ENV = FLOW_RESULTS=$(TOP_DIR) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC
 	FLOW_HOOKS=$(FLOW_HOOKS) FLOW_PARTITION=$(CHAN_DIR)
 CHAN_VIEWS = $(CHAN_DIR)/wdb_chan.lef $(foreach corner,slow typical fast,$(CHAN_DIR)/wdb_chan_$(corner).lib)
 
-.PHONY: chan-floorplan chan-pdn chan-place chan-cts chan-grt chan-route chan-final chan-gds chan-place-check \
+.PHONY: chan-floorplan chan-pdn chan-place chan-cts chan-grt chan-route chan-eco chan-final chan-gds chan-place-check \
 	chan-abstract chan-pictures chan-route-check top-floorplan top-pdn top-place top-cts top-grt top-route \
 	top-final top-gds top-place-check top-route-check top-pictures
 
@@ -64,7 +64,7 @@ define run_stage
 	@rm -f $(filter %.odb,$@) $(patsubst %.odb,%.def,$(filter %.odb,$@))
 	@echo "flow: $(2)"
 	env $(1) $(PNR) $(PNR_FLAGS) -exit $(2) > $(3) 2>&1 || (tail -20 $(3); exit 1)
-	@grep -h "^floorplan:\|^scan \|^constraints:\|^macros:\|^supplies:\|^timing setup:\|^worst slack\|^tns\|^abstract:\|saved \|^routability:\|^clock \|^route:\|^final:" $(3) || true
+	@grep -h "^floorplan:\|^scan \|^constraints:\|^macros:\|^supplies:\|^timing setup:\|^worst slack\|^tns\|^abstract:\|saved \|^routability:\|^clock \|^route:\|^eco:\|^hold pads:\|^final:" $(3) || true
 endef
 
 # Merge the cells' layouts into a routed DEF
@@ -82,6 +82,7 @@ chan-place: $(CHAN_DIR)/3_place.odb
 chan-cts: $(CHAN_DIR)/4_cts.odb
 chan-grt: $(CHAN_DIR)/5_1_grt.odb
 chan-route: $(CHAN_DIR)/5_2_route.odb
+chan-eco: $(CHAN_DIR)/5_3_eco.odb
 chan-final: $(CHAN_DIR)/6_final.odb
 chan-gds: $(CHAN_DIR)/6_final.gds
 
@@ -93,6 +94,7 @@ $(CHAN_DIR)/inputs/place.sha: flow/wdb_chan/place.tcl scripts/scan_stitch.tcl $(
 $(CHAN_DIR)/inputs/cts.sha: flow/wdb_chan/cts.tcl $(CHAN_SETUP) $(CHAN_SDC_FILES)
 $(CHAN_DIR)/inputs/grt.sha: flow/wdb_chan/grt.tcl $(CHAN_SETUP) $(CHAN_SDC_FILES)
 $(CHAN_DIR)/inputs/route.sha: flow/wdb_chan/route.tcl $(CHAN_SETUP)
+$(CHAN_DIR)/inputs/eco.sha: flow/wdb_chan/eco.tcl $(CHAN_SETUP) $(CHAN_SDC_FILES)
 $(CHAN_DIR)/inputs/final.sha: flow/wdb_chan/final.tcl $(CHAN_SETUP) $(CHAN_SDC_FILES)
 $(CHAN_DIR)/inputs/gds.sha: flow/def_to_gds.py
 $(CHAN_DIR)/inputs/abstract.sha: flow/wdb_chan/abstract.tcl $(CHAN_SETUP) $(CHAN_SDC_FILES)
@@ -115,7 +117,10 @@ $(CHAN_DIR)/5_1_grt.odb: $(CHAN_DIR)/inputs/grt.sha $(CHAN_DIR)/4_cts.odb
 $(CHAN_DIR)/5_2_route.odb: $(CHAN_DIR)/inputs/route.sha $(CHAN_DIR)/5_1_grt.odb
 	$(call run_stage,$(CHAN_ENV),flow/wdb_chan/route.tcl,$(CHAN_DIR)/5_2_route.log)
 
-$(CHAN_DIR)/6_final.odb: $(CHAN_DIR)/inputs/final.sha $(CHAN_DIR)/5_2_route.odb
+$(CHAN_DIR)/5_3_eco.odb: $(CHAN_DIR)/inputs/eco.sha $(CHAN_DIR)/5_2_route.odb
+	$(call run_stage,$(CHAN_ENV),flow/wdb_chan/eco.tcl,$(CHAN_DIR)/5_3_eco.log)
+
+$(CHAN_DIR)/6_final.odb: $(CHAN_DIR)/inputs/final.sha $(CHAN_DIR)/5_3_eco.odb
 	$(call run_stage,$(CHAN_ENV),flow/wdb_chan/final.tcl,$(CHAN_DIR)/6_final.log)
 
 $(CHAN_DIR)/6_final.gds: $(CHAN_DIR)/inputs/gds.sha $(CHAN_DIR)/6_final.odb

@@ -2,15 +2,15 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/setup.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # Read the router's violation count
 # A missing count means the check could not run, which fails the stage.
-set input [open $results_dir/5_2_route.violations]
+set input [open $results_dir/5_3_eco.violations]
 set violations [string trim [read $input]]
 close $input
 if {![string is integer -strict $violations]} {
-  error "final: no router violation count from the route stage"
+  error "final: no router violation count from the timing change"
 }
 puts "final: $violations router violations"
 

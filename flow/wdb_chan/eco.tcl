@@ -1,0 +1,51 @@
+# Channel partition timing change on the routed layout
+
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/setup.tcl
+load_stage 5_2_route
+
+# Time the routed layout
+extract_routed $results_dir/5_3_eco.spef {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints
+report_worst_slack -max
+report_worst_slack -min
+
+# Shorten hold pads where setup is short
+global_route -start_incremental
+set changed [shorten_hold_pads $port_delay_cells $setup_margin $hold_margin]
+puts "eco: [llength $changed] cells changed"
+check_placement
+
+# Route the changed cells' nets again
+# Each changed cell is narrower with its pins elsewhere, so every net on it
+# loses its wires and is routed anew.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results_dir/reports/5_3_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+connect_supplies
+
+# Save the change, then count the violations that it left
+save_stage 5_3_eco
+set violations [run_hook route_check $results_dir/reports/5_3_eco_check.rpt]
+set output [open $results_dir/5_3_eco.violations w]
+puts $output $violations
+close $output
+
+# Time the changed layout
+extract_routed $results_dir/5_3_eco.spef {slow fast}
+report_stage_timing 5_3_eco
