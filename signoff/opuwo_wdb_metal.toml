@@ -1,4 +1,5 @@
 # Opuwo-WDB top level, release 1.3 metal change on the 1.2 layout
+# Runs at commit 2220cb1 (release 1.3); the build no longer makes its layouts.
 include = "signoff/opuwo_wdb.limits.toml"
 design = "designs/opuwo_wdb_metal.json"
 

@@ -1,4 +1,5 @@
 # Opuwo-WDB channel partition, release 1.3 metal change on the 1.2 layout
+# Runs at commit 2220cb1 (release 1.3); the build no longer makes its layouts.
 include = "signoff/wdb_chan.limits.toml"
 design = "designs/wdb_chan_metal.json"
 
