@@ -407,6 +407,14 @@ margin. Hold repair mends the rest. Setup repair on the global routes makes
 many port buffers fast again, so the global-route stage steps them up once
 more before its hold repair.
 
+The routed clock tree can leave a padded path short of setup while its hold
+has slack to give, and the route stage's repair cannot mend that when padding
+the next end breaks setup again. The partition's timing change stage
+(``flow/wdb_chan/eco.tcl``, after the route) therefore walks each path under
+the 10 ps setup margin at SS and gives its hold pad cells the next faster
+delay cell of the same row, one step at a time, while setup gains and hold at
+FF keeps its margin, and then routes the changed cells' nets again.
+
 At the top, a partition's ``in_credit`` output may change at the partition's
 mean clock edge by its budget, while the top's hold repair times it from the
 partition view's clock-to-output arc, 46 ps later at FF. The three cells from
