@@ -225,9 +225,8 @@ The selection takes three stages.
    =====  =========================================================================
    Stage  Work
    =====  =========================================================================
-   1      Drain condition of every line, pending and recent writes, bank group
-          by round robin and, within it, the candidates with the lowest top rank
-          digit
+   1      Drain condition and recent writes of every line, bank group by round
+          robin and, within it, the candidates with the lowest top rank digit
    2      The oldest of those by every rank digit, against the present ranks
    3      Check against the present line states, the drain condition and pending
           writes, then load the offer register
@@ -239,13 +238,16 @@ wrong class is dropped in stage 3, which uses the present class, so a line that
 is REPLAY in cycle *n* - 1 still makes the offer that is new in cycle *n*, if
 any, a replay offer.
 
-Both picks of stage 1 leave out the lines with a write in the lookup stage or
-the write register, which stage 3 would drop, and the lines merged two or three
+Both picks of stage 1 leave out the lines written in the three cycles before:
+a line with a write in the write register, and a line merged two or three
 cycles before. Without that, lines that take a write every few cycles would be
-chosen and dropped in turn while older candidates wait. A line left out for a
-recent merge has been a candidate for at most 2 cycles when the pick is made,
-and an offer is presented 3 cycles after its pick, so a line that has been a
-candidate for 6 cycles is never passed over.
+chosen and then dropped by their next write in turn, while older candidates
+wait. The pick does not use the lookup stage's address compare, which would
+lengthen its path, so it can take a line merged in the same cycle, and stage
+3 checks that line like any other. A line left out for a recent write has
+been a candidate for at most 2 cycles when the pick is made, and an offer is
+presented 3 cycles after its pick, so a line that has been a candidate for 6
+cycles is never passed over.
 
 The round-robin pointer moves only when the offer register is loaded, to the
 bank group of that offer. Stage 2 compares every rank digit with the present

@@ -145,8 +145,8 @@ module chan_tb;
   // Candidates by cycle and the round-robin pointer, for the order check
   localparam int HISTORY = 256;
   logic [LINES-1:0] h_open [HISTORY];
-  logic [LINES-1:0] h_pending [HISTORY];
   logic [LINES-1:0] h_merge [HISTORY];
+  logic [LINES-1:0] h_write [HISTORY];
   logic [LINES-1:0] h_drain [HISTORY];
   logic [LINES-1:0] h_replay [HISTORY];
   int h_cycle [HISTORY];
@@ -341,8 +341,8 @@ module chan_tb;
       if (h < 0 || h_cycle[slot] != h) continue;
       in_flight = '0;
       foreach (loaded_cycle[i]) if (loaded_cycle[i] > h) in_flight[loaded_line[i]] = 1'b1;
-      // Lines merged two or three cycles before are left out of the picks
-      recent = '0;
+      // Lines in the write register or merged two or three cycles before are left out of the picks
+      recent = h_write[slot];
       for (int back = 2; back <= 3; back++) begin
         if (h - back >= 0 && h_cycle[(h - back) % HISTORY] == h - back) recent |= h_merge[(h - back) % HISTORY];
       end
@@ -352,8 +352,8 @@ module chan_tb;
         drained_choice = strict_choice;
         broad_choice = strict_choice;
       end else begin
-        strict_choice = choose(h_open[slot] & ~h_pending[slot] & ~recent & h_drain[slot] & ~in_flight, rr_pointer);
-        late_choice = choose(h_open[slot] & ~h_pending[slot] & ~recent & drain_now & ~in_flight, rr_pointer);
+        strict_choice = choose(h_open[slot] & ~recent & h_drain[slot] & ~in_flight, rr_pointer);
+        late_choice = choose(h_open[slot] & ~recent & drain_now & ~in_flight, rr_pointer);
         drained_choice = choose(h_open[slot] & h_drain[slot] & ~in_flight, rr_pointer);
         broad_choice = choose(h_open[slot] & ~in_flight, rr_pointer);
       end
@@ -385,8 +385,8 @@ module chan_tb;
     drain_all = (s_threshold == 0) || (s_timeout == 0) || (s_open_count >= s_threshold);
     for (int k = 0; k < LINES; k++) begin
       h_open[slot][k] = (s_state[k] == M_OPEN) && !s_held[k] && s_enable;
-      h_pending[slot][k] = (s_merge_line == k) || (s_write_line == k);
       h_merge[slot][k] = (s_merge_line == k);
+      h_write[slot][k] = (s_write_line == k);
       h_drain[slot][k] = drain_all || (model_age(k, cycle) >= s_timeout);
       h_replay[slot][k] = (s_state[k] == M_REPLAY);
     end
