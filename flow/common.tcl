@@ -420,11 +420,12 @@ proc size_port_buffers_for_hold {delay_cells hold_margin setup_margin} {
 }
 
 # Shorten the hold pads of paths that miss setup
-# Hold repair pads a path for its register's clock as the tree stood before
-# routing, and the routed tree can leave the pad too long for setup while hold
-# has slack to give. Along each path under the setup margin, a pad cell takes
-# the next faster delay cell, one step at a time, while the path's setup at SS
-# gains and its hold at FF keeps the margin. Returns the changed instances.
+# Hold repair and the port buffer steps pad a path for its register's clock as
+# the tree stood before routing, and the routed tree can leave the pad too long
+# for setup while hold has slack to give. Along each path under the setup
+# margin, a hold cell or port buffer takes the next faster delay cell, one step
+# at a time, while the path's setup at SS gains and its hold at FF keeps the
+# margin. Returns the changed instances.
 proc shorten_hold_pads {delay_cells setup_margin hold_margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -434,7 +435,7 @@ proc shorten_hold_pads {delay_cells setup_margin hold_margin} {
     foreach point [get_property $path points] {
       set name [get_full_name [get_property $point pin]]
       set inst [$block findInst [file dirname $name]]
-      if {$inst eq "NULL" || ![string match hold* [$inst getName]] || [$inst isDoNotTouch]} {
+      if {$inst eq "NULL" || ![regexp {^(hold|input)\d+$} [$inst getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set step [lsearch -exact $delay_cells [[$inst getMaster] getName]]

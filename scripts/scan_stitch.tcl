@@ -181,9 +181,12 @@ puts "scan stitch: $stitched flops in [llength $chain_report] chains"
 # Build a buffer tree on scan_en by location
 # Leaves drive at most scan_leaf_fanout pins in a bin, and each level above
 # groups the buffers below it the same way until one net from the port remains.
+# A buffer above the leaves drives buffers spread over up to half the block,
+# and routing has left such a net over the slew limit, so it is a stronger cell.
 set leaf_fanout [expr {[info exists scan_leaf_fanout] ? $scan_leaf_fanout : 24}]
 set branch_fanout [expr {[info exists scan_branch_fanout] ? $scan_branch_fanout : 12}]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set enable_net [[$block findBTerm scan_en] getNet]
 $enable_net setDoNotTouch 0
 
@@ -229,7 +232,7 @@ while {[llength $sinks] > $branch_fanout} {
   set index 0
   foreach cluster [cluster_by_location $sinks $fanout] {
     set name "scan_en_buffer_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $branch_master}] $name]
     set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     set sum_x 0
     set sum_y 0

@@ -13,7 +13,7 @@ report_worst_slack -min
 
 # Shorten hold pads where setup is short
 global_route -start_incremental
-set changed [shorten_hold_pads $port_delay_cells $setup_margin $hold_margin]
+set changed [shorten_hold_pads $port_delay_cells $setup_margin $eco_hold_margin]
 puts "eco: [llength $changed] cells changed"
 check_placement
 

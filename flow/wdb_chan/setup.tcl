@@ -62,8 +62,10 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # Delay line in front of each scan input, for shift-mode hold at the first flop
+# Two cells left scan_in 14.6 ps of hold margin to its budget in flat timing,
+# under the 20 ps that the budgets ask, while shift setup has 5.5 ns to spare.
 set scan_delay_cell HB4xp67_ASAP7_75t_R
-set scan_delay_count 2
+set scan_delay_count 3
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
@@ -87,6 +89,12 @@ set clock_max_skew 30
 set sram_clock_pin_names {wclk rclk}
 set hold_margin 10
 set setup_margin 10
+
+# Hold kept by the timing change on the routed layout
+# Its extraction is the flow's last and the nearest to sign-off's, which read
+# up to 6 ps apart, so it keeps 6 ps rather than the 10 ps that the earlier
+# stages keep ahead of routing.
+set eco_hold_margin 6
 
 # Die and band heights follow from the rows
 set core_height [expr {$core_rows * $row_height}]
