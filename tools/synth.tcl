@@ -62,11 +62,8 @@ foreach box $::env(SYNTH_BLACKBOX) {
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_clock_latency 0 [all_clocks]
 
-# Build at high effort
-# At the default effort the partition's estimate missed the clock by 50 ps,
-# and layout spent about 1,600 repair cells on it; high effort met the clock
-# with 1,450 fewer cells.
-synthesize -effort high -stages $out_dir/stages
+# Build at the level's effort
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist -flat -paths $out_dir/synth.v

@@ -12,6 +12,15 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
 PNR_FLAGS = -no_init -no_splash -threads $(FLOW_THREADS)
 
+# Effort of each synthesis, by folder
+# The partition missed the clock by 50 ps at medium effort and met it at high
+# with 1,448 fewer cells. The top met it at medium with 17 ps to spare, and at
+# high came out with 1,018 more cells and 1 ps, so it stays at medium. The
+# counting run follows the partition, which holds most of its cells.
+SYNTH_EFFORT_wdb_chan = high
+SYNTH_EFFORT_opuwo_wdb = medium
+SYNTH_EFFORT_opuwo_wdb_flat = high
+
 # Synthesize one level into its folder
 # $(1) top, $(2) constraints, $(3) folder, $(4) black boxes, $(5) reset ports, $(6) 1 to keep units apart
 define synthesize
@@ -19,6 +28,7 @@ define synthesize
 	@echo "synthesize $(1) with $(2) into $(3)"
 	@SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_RESETS="$(5)" \
 	SYNTH_KEEP_UNITS=$(6) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(or $(SYNTH_EFFORT_$(notdir $(3))),medium) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-046|Warning" $(3)/synth.log || true
 endef
