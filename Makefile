@@ -43,9 +43,9 @@ $(SYNTH_DIR)/%.sha: FORCE
 	@mkdir -p $(dir $@)
 	@python3 scripts/content_stamp.py $@ $(filter-out FORCE,$^)
 
-$(SYNTH_DIR)/wdb_chan/inputs.sha: $(RTL_FILES) $(CHAN_SDC_FILES) tools/synth.tcl
-$(SYNTH_DIR)/opuwo_wdb/inputs.sha: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
-$(SYNTH_DIR)/opuwo_wdb_flat/inputs.sha: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/wdb_chan/inputs.sha: $(RTL_FILES) $(CHAN_SDC_FILES) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/opuwo_wdb/inputs.sha: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/opuwo_wdb_flat/inputs.sha: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_DIR)/wdb_chan/synth.v: $(SYNTH_DIR)/wdb_chan/inputs.sha
 	$(call synthesize,wdb_chan,constraints/wdb_chan.func.sdc,$(SYNTH_DIR)/wdb_chan,,rst_n,0)
