@@ -8,9 +8,9 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept. Each row gives that case, the fix now in the
 *Opuwo-WDB specification* and the testbench run or flow run that covers it.
-Testbench runs are named by their plusargs (``tb/run.sh`` runs them all).
+Testbench runs are named by their plusargs, as the sign-off configurations list them.
 
-The failing case of every functional finding (DR1 to DR8 and DR14 to DR18) was
+The failing case of every functional finding (DR1 to DR8 and DR14 to DR22) was
 planted back into the design as a deliberate fault. Each fault is a patch in
 ``tests/faults/``, listed at the end of the sign-off configuration of the level
 that holds its logic: ``wdb_chan`` for the channel, ``opuwo_wdb`` for the APB
@@ -292,6 +292,85 @@ the block can catch. It is settled by a rule on the command scheduler.
        Before, it went on launching while the reset was on, and
        ``test=reset_core`` then passed with ``dr4_any_launch_taken.patch``,
        which takes such strobes too.
+
+Drain scheduler and APB rules
+=============================
+
+Directed tests written from the specification's selection rules and the
+integration notes' reset rules found four more faults in the RTL of release
+1.3. The four tests share one sign-off run, ``test=merge_stream,stalled_offer,write_rotation,apb_reset_access,seed=12``, and each also runs alone.
+Each fault is planted back as the RTL before its fix.
+
+.. list-table:: Findings of the selection and reset tests
+   :header-rows: 1
+   :widths: 6 15 29 8 22 20
+
+   * - ID
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR19
+     - Picks of a line being written
+     - Stage 1 and the restart pick took lines with a write in the lookup
+       stage or the write register. With one address of channel 1 written in
+       every cycle beside six candidate lines of every bank group, stage 3
+       dropped each choice and the restart took the same line again, so the
+       channel made no offer while the writes went on. ``test=merge_stream``
+       failed alone at cycle 127: no offer for 12 cycles while line 1 was a
+       candidate.
+     - serious
+     - Both picks leave out lines with a write in the write register or a
+       merge two or three cycles before.
+     - ``dr19_pick_pending.patch`` (``wdb_chan``) takes every drained line
+       again.
+   * - DR20
+     - Choice kept behind a stalled offer
+     - While the offer register was full, the choice and the pick behind it
+       were kept and presented after the handshake however old they were.
+       ``test=stalled_offer`` failed alone at cycle 187: an offer of bank
+       group 2 passed over a line of bank group 0 that had been a candidate
+       for 21 cycles, with the round robin starting at bank group 3.
+     - moderate
+     - A choice that is not loaded restarts the selection from the present
+       state.
+     - ``dr20_choice_kept.patch`` (``wdb_chan``) keeps the choice again.
+   * - DR21
+     - APB rules across ``apb_presetn``
+     - The APB rule assertions were disabled only by the synchronized reset,
+       which takes hold 2 or 3 edges after ``apb_presetn`` falls. A master
+       reset with the block that left its setup phase, or an access phase
+       with wait states, fired them. ``test=apb_reset_access`` stopped at
+       445 ns on ``assert_setup_then_access``.
+     - moderate
+     - An access that ends early is judged four edges later, and only while
+       the synchronized reset stayed high.
+     - ``dr21_apb_rules_reset.patch`` (``opuwo_wdb``) restores the old
+       assertions.
+   * - DR22
+     - Lines merged in turn
+     - With lines of a pending write left out of the picks but recent merges
+       kept in, four lines of channel 2 rewritten in turn, one beat a cycle,
+       were each picked just before their next write and dropped in turn.
+       ``test=write_rotation`` failed at cycle 718: no offer for 12 cycles
+       while line 18 was a candidate.
+     - serious
+     - Both picks also leave out the lines of the two merges before the
+       write register. A line that has waited 6 cycles is still picked in
+       order.
+     - ``dr22_recent_merges.patch`` (``wdb_chan``) leaves out pending writes
+       only, as the first fix of DR19 did.
+
+Each patch fails the shared run in the faults check of its level's sign-off
+(*Planted faults of the design review*).
+
+Writes that keep reaching each new choice in the two cycles after its pick
+can still hold a channel's offers back, for example three lines merged in
+turn every second cycle. No fix is made for it, because a selection that
+keeps every line that has waited 6 cycles in order must pick such a line two
+cycles before the check that a write can fail (*Opuwo-WDB specification*,
+section Drain scheduler). It is listed among the open items of the README.
 
 Layout findings
 ===============

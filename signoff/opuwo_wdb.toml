@@ -810,6 +810,14 @@ fails = "bench:run/test=reset_core,seed=6"
 patch = "tests/faults/dr15_reset_edge_request.patch"
 fails = "bench:run/test=config,seed=8"
 
+[[fault]]
+patch = "tests/faults/id_1_2.patch"
+fails = "bench:run/test=config,seed=8"
+
+[[fault]]
+patch = "tests/faults/dr21_apb_rules_reset.patch"
+fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,seed=12"
+
 # The block cannot tell a held strobe from a new one, so the message model checks the rule
 [[fault]]
 patch = "tests/faults/dr18_stale_commands.patch"

@@ -178,3 +178,19 @@ fails = "bench:run/test=reset_core,seed=6"
 [[fault]]
 patch = "tests/faults/crc_zero_start.patch"
 fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/parity_even.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+patch = "tests/faults/dr19_pick_pending.patch"
+fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,seed=12"
+
+[[fault]]
+patch = "tests/faults/dr20_choice_kept.patch"
+fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,seed=12"
+
+[[fault]]
+patch = "tests/faults/dr22_recent_merges.patch"
+fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,seed=12"
