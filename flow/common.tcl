@@ -460,6 +460,45 @@ proc shorten_hold_pads {delay_cells setup_margin hold_margin} {
   return $changed
 }
 
+# Lengthen the hold pads of paths under the hold margin
+# The same routed tree can leave a port path short of hold where setup has
+# slack to give. Along each path under the hold margin, a hold cell or port
+# buffer takes the next slower delay cell, one step at a time, while hold at FF
+# gains and setup at SS keeps its margin. Returns the changed instances.
+proc lengthen_hold_pads {delay_cells setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set changed {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      set inst [$block findInst [file dirname $name]]
+      if {$inst eq "NULL" || ![regexp {^(hold|input)\d+$} [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set step [lsearch -exact $delay_cells [[$inst getMaster] getName]]
+      while {$step >= 0 && $step + 1 < [llength $delay_cells] && [get_property $end slack_min] < $hold_margin} {
+        set master [[$inst getMaster] getName]
+        set hold [get_property $end slack_min]
+        $inst swapMaster [$db findMaster [lindex $delay_cells [expr {$step + 1}]]]
+        if {[get_property $end slack_min] <= $hold || [get_property $end slack_max] < $setup_margin} {
+          $inst swapMaster [$db findMaster $master]
+          break
+        }
+        incr step
+        if {[lsearch -exact $changed $inst] < 0} {
+          lappend changed $inst
+        }
+      }
+    }
+  }
+  foreach inst $changed {
+    puts "hold pads: [$inst getName] now [[$inst getMaster] getName]"
+  }
+  return $changed
+}
+
 # Place spare cell groups evenly over a region
 # Each group holds the cells of spare_cells and one tie cell that holds all
 # their inputs low, the flop's clock and data among them, so that no spare

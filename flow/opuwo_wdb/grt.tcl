@@ -75,6 +75,40 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ports: $padded partition outputs held one $partition_output_delay_cell longer"
+
+# Delay the scan inputs of the partitions
+# A partition's scan_in budget has a minimum of 0 from its mean clock arrival,
+# and the kept buffers from the top's scan_in ports brought the near
+# partitions' chain starts within 19.7 ps of it at FF in the shift mode, under
+# the 20 ps that flat timing asks. One delay cell goes in front of each such
+# pin, where the 10 ns shift period leaves setup to spare.
+set delayed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        ![llength [lmap pattern $delayed_partition_inputs {expr {[string match $pattern $pin_name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $partition_input_delay_cell -load_pins [get_pins "[$inst getName]/$pin_name"] \
+      -buffer_name scan_delay -net_name scan_delay_net
+    $net setDoNotTouch $kept
+    incr delayed
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "ports: $delayed partition inputs delayed by one $partition_input_delay_cell"
 write_hold_endpoints 5_1_grt $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement

@@ -11,15 +11,35 @@ read_flow_constraints
 report_worst_slack -max
 report_worst_slack -min
 
-# Shorten hold pads where setup is short
+# Shorten hold pads where setup is short, lengthen them where hold is
 global_route -start_incremental
+set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
 set changed [shorten_hold_pads $port_delay_cells $setup_margin $eco_hold_margin]
+foreach inst [lengthen_hold_pads $port_delay_cells $setup_margin $eco_hold_margin] {
+  if {[lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
 puts "eco: [llength $changed] cells changed"
+
+# Legalize, since a slower cell can be wider
+detailed_placement
 check_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation] &&
+      [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells changed or moved"
 
 # Route the changed cells' nets again
-# Each changed cell is narrower with its pins elsewhere, so every net on it
-# loses its wires and is routed anew.
+# A changed or moved cell has its pins elsewhere, so every net on it loses its
+# wires and is routed anew.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

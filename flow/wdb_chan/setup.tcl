@@ -61,6 +61,13 @@ for {set k 0} {$k < 8} {incr k} {
   lappend scan_chains [list clk "scan_in\[$k\]" "scan_out\[$k\]"]
 }
 
+# Fanout of the scan_en tree's branches
+# A branch buffer drove twelve children spread over half the partition, and
+# the routed net reached 0.34 to 0.43 ns of slew at SS against 0.32 ns, even
+# from a BUFx12f. Six children each keep the branch nets within about a
+# quarter of the partition.
+set scan_branch_fanout 6
+
 # Delay line in front of each scan input, for shift-mode hold at the first flop
 set scan_delay_cell HB4xp67_ASAP7_75t_R
 set scan_delay_count 2
