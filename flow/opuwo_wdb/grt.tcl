@@ -80,8 +80,10 @@ puts "ports: $padded partition outputs held one $partition_output_delay_cell lon
 # A partition's scan_in budget has a minimum of 0 from its mean clock arrival,
 # and the kept buffers from the top's scan_in ports brought the near
 # partitions' chain starts within 19.7 ps of it at FF in the shift mode, under
-# the 20 ps that flat timing asks. One delay cell goes in front of each such
-# pin, where the 10 ns shift period leaves setup to spare.
+# the 20 ps that flat timing asks. One more buffer goes in front of each such
+# pin, where the 10 ns shift period leaves setup to spare. It is a plain
+# buffer, because an HB2xp67 there drove the pins at 0.39 ns of slew against
+# the partition view's 0.27 ns.
 set delayed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} {
