@@ -471,3 +471,48 @@ reference register), and their stand-alone constraints reproduced the flow's
 slack on every port: setup at SS 12.19 and 4,511.48 ps at the partition and
 74.00 and 107.66 ps at the top (func and shift), hold at FF 10.06 and
 10.02 ps.
+
+Release 1.4
+===========
+
+Release 1.4 mends the drain scheduler and carries the function of 1.3 (odd
+offer parity, ``ID`` 0x5744_4232) in its sources. Both levels were laid out
+again from the sources.
+
+* Offers keep the rules of *Opuwo-WDB interface*, section Offers, and now meet
+  its bounds: a line that has been a candidate for 6 cycles is not passed
+  over, and while ``csC_offer_valid`` is 0 an offer is presented within 12
+  cycles of a line becoming a candidate, unless merges keep reaching each new
+  choice. In 1.3, a line written in every cycle or every second cycle could
+  stop all other offers of its channel for as long as the writes went on, and
+  an offer presented after a stall could be a choice made before the stall.
+* A line merged in the last three cycles can be offered up to two cycles
+  later than in 1.3, and the first offer after a stall can come one cycle
+  later. Neither changes the latency or the throughput targets.
+* The APB rule assertions no longer fire when ``apb_presetn`` falls during an
+  access. They are simulation checks only.
+
+Every hand-off file changes, since both levels were placed and routed anew,
+so replace all of them. The die, the partition's outline and every pin of
+both levels are those of 1.3: the pin order check holds both final layouts to
+``doc/pin_order.rst``, which did not change. Scan patterns must be generated
+from the 1.4 netlists.
+
+.. table:: Figures at the ports, release 1.4 against 1.3
+
+   ==========================================  ========================  ==================
+   Figure                                      1.4                       1.3
+   ==========================================  ========================  ==================
+   ``clk`` latency to the top's registers, SS  331.8 ps                     325.9 ps
+   ``clk`` latency to the top's registers, FF  190.0 ps                     186.5 ps
+   Partition ``clk`` latency, SS / FF          191.9 / 116.5 ps          194.2 / 113.3 ps
+   Least port margin to a budget, flat         8.5 ps (``rst_n``,        23.2 ps
+                                               ``u_chan3``)
+   Power of the block (top's figure)           367.0 mW                   366.4 mW
+   Power of one partition                      87.2 mW                   87.1 mW
+   ==========================================  ========================  ==================
+
+The latencies and power are sign-off's, as for release 1.2. The ``rst_n``
+margin is under the 20 ps that the budgets keep in hand but positive, so the
+partition's sign-off still covers it. The views of 1.4 come from ``make
+handoff`` at its commit; the hand-off files of 1.3 do not fit it.

@@ -72,6 +72,10 @@ The records named in the last column, by their titles, hold the paths, the diagn
    57   opuwo_wdb     1.3 release   +74.9 ps    0          +8.0 ps   0         pass   33,460    Release 1.3
    58   wdb_chan      release       +13.6 ps    0          +6.7 ps   0         pass   34,290    Release 1.3
    59   opuwo_wdb     release       +74.8 ps    0          +8.0 ps   0         pass   33,460    Release 1.3
+   60   wdb_chan      routed        +11.1 ps    0          +1.0 ps   0         0      33,377    Drain scheduler repair and 1.4
+   61   opuwo_wdb     routed        +70.0 ps    0          +10.1 ps  0         0      34,656    Drain scheduler repair and 1.4
+   62   wdb_chan      sign-off      +13.5 ps    0          +0.9 ps   0         pass   33,377    Drain scheduler repair and 1.4
+   63   opuwo_wdb     sign-off      +72.4 ps    0          +8.5 ps   0         pass   34,656    Drain scheduler repair and 1.4
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -165,3 +169,11 @@ then the two change configurations) and then the release bars of ``make
 release`` (the change configurations first), all at SIGNOFF PASS on layouts
 equal to those of rows 46 to 51, with the same figures. The change rows held
 no cell added, removed, moved or resized, with 3 and 7 nets rerouted.
+
+Rows 60 to 63 are 1.4, the repaired drain scheduler and APB rules with 1.3's
+function in the sources, laid out anew (run 9 of *Drain scheduler repair and
+1.4*, layouts of commit ff563af). Rows 60 and 61 are the flow's final
+figures, and rows 62 and 63 the whole sign-offs of those layouts in the
+development build, both SIGNOFF PASS with ``--record``, which renewed both
+levels' rows of ``runs/signoff.csv``. The eight layout runs before them are
+in that record. Their cells leave out the spare cells, as in rows 42 to 45.

@@ -111,3 +111,51 @@ the survivors are the three above.
 The line and branch coverage is unchanged (99.5% and 99.4% at the partition).
 Its two missed lines are the line directory's default item, the state 7 of
 the section above.
+
+Survivors of 1.4
+================
+
+On the RTL of 1.4 (layouts of commit ff563af, the partition's whole sign-off
+in row 62 of the runs table), the partition's draw caught 26 of 30 mutants
+(86.7%) and 19 of 20 of the control draw (95%). The top's draw caught 29 of 30 (96.7%)
+and 19 of 20 of the control draw (95%) in row 63. The numbers follow the
+draw, which follows the design.
+
+.. table:: Survivors of the mutants checks on 1.4
+
+   =====  =====  =======  ==============================================  ============================================
+   Level  No.    Draw     Change                                          Answer
+   =====  =====  =======  ==============================================  ============================================
+   chan   12     all      line 36's rank bit 5 stuck at 0 in a digit      mutant 12 above: no reachable rank shows it
+                          compare of the oldest pick
+   chan   20     all      ``state_q`` bit 0 stuck at 0 in                 mutant 20 above: no reachable state shows it
+                          ``replay_lines``
+   chan   23     all      bit 13 of one line's lookup compare stuck at    open: no test catches it
+                          0 in the drain scheduler
+   chan   27     all      one line's lookup compare never matching in     open: no test catches it
+                          the drain scheduler
+   chan   100    control  the SENT case match stuck at 1                  mutant 99 above: no reachable state shows it
+   top    25     all      bit 5 of the line number in one line's decode   open: no test catches it
+                          of the older merge register inverted
+                          (``u_chan3``)
+   top    101    control  mutant 100 in ``u_chan3``                       mutant 99 above: no reachable state shows it
+   =====  =====  =======  ==============================================  ============================================
+
+Mutants 23 and 27 of the partition and 25 of the top sit in the drain
+scheduler's history of recent merges. Mutants 23 and 27 sit in the compare of the lookup address against one
+line's address, which in 1.4 only marks whether the lookup merged, for the
+drain scheduler's history of recent merges. Mutant 23 takes a lookup whose
+address differs from that OPEN line only in bit 13 for a merge, so the line
+that the lookup allocates stays out of the picks for two more cycles.
+Mutant 27 never records a merge into that line, so the line is not left out
+of the picks in the two cycles after its merges. Both change only when lines
+are offered, and only around that one line, which no present test writes in
+the patterns that show it. Mutant 27 with that line merged every second cycle
+would stop its channel's offers as in DR19. Mutant 25 of the top makes one
+line's decode of the older merge register match the line whose number
+differs in bit 5, so that line, rather than the merged one, is left out of
+the picks for one cycle. Catching them needs a test that
+merges into each line index in turn, every second cycle and beside waiting
+candidates, and writes an address one bit away from an OPEN line's; that
+test is not written yet, and the three are listed among the open items of
+the README.

@@ -156,3 +156,30 @@ What was not run
   fault was aimed at them. ``test=workload`` writes each line with one full
   beat and passes with ``dr7_full_flag_first_beat``.
 * The failing case of DR18 is shown only in the message model, not in the RTL.
+
+Faults of 1.4
+=============
+
+1.4 plants four more findings, DR19 to DR22 of the *Opuwo-WDB design
+review*, and the two faults of the 1.3 change as RTL patches, since the
+sources now hold that change. The whole sign-offs of rows 62 and 63 of the
+runs table caught every planted fault: 16 of 16 at the partition and
+5 of 5 at the top.
+
+.. table:: Faults added for 1.4 and the items that caught them
+
+   =======  =============================  =====  ========================================================
+   Finding  Patch                          Level  Item that failed
+   =======  =============================  =====  ========================================================
+   DR19     ``dr19_pick_pending``          chan   bench:run/test=merge_stream,stalled_offer,
+                                                  write_rotation,apb_reset_access,seed=12 (liveness,
+                                                  cycle 127)
+   DR20     ``dr20_choice_kept``           chan   the same run
+   DR21     ``dr21_apb_rules_reset``       top    the same run (``assert_setup_then_access``)
+   DR22     ``dr22_recent_merges``         chan   the same run
+   parity   ``parity_even``                chan   bench:run/test=random,seed=1 (offer word)
+   ID       ``id_1_2``                     top    bench:run/test=config,seed=8 (``ID`` read)
+   =======  =============================  =====  ========================================================
+
+The shared run stops at its first failure, so the four directed tests were
+also run alone on the RTL before each fix (*Drain scheduler repair and 1.4*).
