@@ -154,6 +154,8 @@ module chan_tb;
   int loaded_line [$];
   int loaded_cycle [$];
   int previous_loads [2];
+  // Lines merged with a lookup in or after the cycle that loaded the last offer
+  logic [LINES-1:0] merged_since_load;
 
   // Expected outputs by cycle
   int exp_credit [int];
@@ -295,6 +297,7 @@ module chan_tb;
     loaded_line.delete();
     loaded_cycle.delete();
     previous_loads = '{-1, -1};
+    merged_since_load = '0;
   endtask
 
   // First line by bank-group round robin from a group, oldest by allocation within it; -1 for none
@@ -324,6 +327,8 @@ module chan_tb;
     int late_choice;
     int drained_choice;
     int broad_choice;
+    int restart_choice;
+    logic [LINES-1:0] skippable;
     bit chosen;
     bit drain_all;
     logic [LINES-1:0] drain_now;
@@ -351,13 +356,23 @@ module chan_tb;
         late_choice = strict_choice;
         drained_choice = strict_choice;
         broad_choice = strict_choice;
+        restart_choice = strict_choice;
       end else begin
         strict_choice = choose(h_open[slot] & ~recent & h_drain[slot] & ~in_flight, rr_pointer);
         late_choice = choose(h_open[slot] & ~recent & drain_now & ~in_flight, rr_pointer);
         drained_choice = choose(h_open[slot] & h_drain[slot] & ~in_flight, rr_pointer);
         broad_choice = choose(h_open[slot] & ~in_flight, rr_pointer);
+        // A restart pick leaves out lines whose choice a merge dropped since the last offer was loaded
+        // It may pass over any of them, but no other line
+        skippable = merged_since_load;
+        skippable[line] = 1'b0;
+        restart_choice = choose(h_open[slot] & ~recent & h_drain[slot] & ~in_flight & ~skippable, rr_pointer);
+        if (restart_choice != line) begin
+          restart_choice = choose(h_open[slot] & ~recent & drain_now & ~in_flight & ~skippable, rr_pointer);
+        end
       end
-      if (strict_choice == line || late_choice == line || drained_choice == line || broad_choice == line) chosen = 1'b1;
+      if (strict_choice == line || late_choice == line || drained_choice == line || broad_choice == line ||
+          restart_choice == line) chosen = 1'b1;
       if (h >= cycle - 6) detail = {detail, $sformatf(" %0d:%0d/%0d", h, strict_choice, broad_choice)};
     end
     if (!chosen) begin
@@ -369,6 +384,10 @@ module chan_tb;
     rr_pointer = (int'(m_addr[line][1:0]) + 1) % 4;
     previous_loads[1] = previous_loads[0];
     previous_loads[0] = cycle;
+    // The offer was loaded in the cycle before it is new, and the next offer may pass over lines merged
+    // from that cycle on
+    merged_since_load = '0;
+    if (h_cycle[(cycle - 1) % HISTORY] == cycle - 1) merged_since_load = h_merge[(cycle - 1) % HISTORY];
     loaded_line.push_back(line);
     loaded_cycle.push_back(cycle);
     if (loaded_line.size() > 8) begin
@@ -386,6 +405,7 @@ module chan_tb;
     for (int k = 0; k < LINES; k++) begin
       h_open[slot][k] = (s_state[k] == M_OPEN) && !s_held[k] && s_enable;
       h_merge[slot][k] = (s_merge_line == k);
+      if (s_merge_line == k) merged_since_load[k] = 1'b1;
       h_write[slot][k] = (s_write_line == k);
       h_drain[slot][k] = drain_all || (model_age(k, cycle) >= s_timeout);
       h_replay[slot][k] = (s_state[k] == M_REPLAY);
