@@ -265,6 +265,10 @@ puts "scan stitch: scan_en tree of $buffer_count buffers in $level levels"
 # of a chain sees its clock later than the data by the clock path's derate.
 # The flow times only the functional mode, where scan_in is held, and hold
 # repair never sees this path, so a fixed delay line is put in front of it.
+# A port buffer at the port drives the wire to the line, which stands at the
+# chain's first flop. Without it the port saw that wire across the block (31
+# fF at a partition's scan_in, which the level above must drive), and
+# buffer_ports leaves out inputs held by case analysis.
 set delay_count [expr {[info exists scan_delay_count] ? $scan_delay_count : 0}]
 if {$delay_count > 0} {
   set delay_master [[ord::get_db] findMaster $scan_delay_cell]
@@ -282,7 +286,16 @@ if {$delay_count > 0} {
       }
     }
     lassign [location_of [lindex $loads 0]] x y
-    set previous $port_net
+    set port_name [regsub -all {\W} [$in_bterm getName] _]
+    set port_box [$in_bterm getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port_name}_input]
+    set buffered [odb::dbNet_create $block ${port_name}_input]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+      [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set previous $buffered
     for {set i 0} {$i < $delay_count} {incr i} {
       set name "[regsub -all {\W} [$in_bterm getName] _]delay_$i"
       set cell [odb::dbInst_create $block $delay_master $name]
@@ -302,5 +315,5 @@ if {$delay_count > 0} {
 
   # Keep repair from removing the delay cells, which it sees as buffers
   set_dont_touch [get_cells $delay_cells]
-  puts "scan stitch: [llength $scan_chains] scan inputs behind $delay_count $scan_delay_cell each"
+  puts "scan stitch: [llength $scan_chains] scan inputs behind a $port_buffer and $delay_count $scan_delay_cell each"
 }

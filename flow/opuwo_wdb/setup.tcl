@@ -105,3 +105,38 @@ set delayed_partition_inputs {scan_in*}
 set partition_input_delay_cell BUFx2_ASAP7_75t_R
 set slvt_swap_slack 30
 set setup_margin 10
+
+# Hold the paths into the partitions to their budgets
+# A partition's timing view leaves the partition's own slack behind each input
+# pin (87 ps on rst_n), so the top's repair let the far partitions' rst_n
+# arrive 8.5 ps inside the 20 ps that flat timing keeps from the budget. Each
+# read of the constraints adds a path delay on those pins of the budget less
+# that margin and the spread between the launching register's clock and the
+# partition's mean arrival, counted from the launching register's clock pin.
+# The path delay still subtracts the view's setup arc at the pin, so that arc,
+# read at the slow corner, is added back. The hand-off views and reports keep
+# the constraints alone.
+set budgeted_partition_inputs {rst_n 450 cfg_* 620}
+set budget_guard 30
+if {[info procs read_level_constraints] eq "" && ![info exists ::env(HANDOFF_DESIGN)]} {
+  rename read_flow_constraints read_level_constraints
+  proc read_flow_constraints {{sdc ""}} {
+    read_level_constraints $sdc
+    set pins [dict create]
+    dict for {pattern budget} $::budgeted_partition_inputs {
+      foreach pin [get_pins [lmap instance [dict keys $::partitions] {string cat $instance / $pattern}]] {
+        dict set pins [get_full_name $pin] $budget
+      }
+    }
+    set_max_delay 0 -ignore_clock_latency -to [get_pins [dict keys $pins]]
+    dict for {name budget} $pins {
+      with_output_to_variable text {report_checks -path_delay max -to [get_pins $name] -corner slow -format json}
+      if {![regexp {"margin": ([-+0-9.e]+)} $text -> margin]} {
+        error "constraints: no setup arc of the view at $name"
+      }
+      set view_setup [expr {$margin * 1e12}]
+      set_max_delay [expr {$budget - $::budget_guard + $view_setup}] -ignore_clock_latency -to [get_pins $name]
+    }
+    puts "constraints: [dict size $pins] partition input pins held to their budgets"
+  }
+}
