@@ -289,7 +289,7 @@ if {$delay_count > 0} {
     set port_name [regsub -all {\W} [$in_bterm getName] _]
     set port_box [$in_bterm getBBox]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port_name}_input]
-    set buffered [odb::dbNet_create $block ${port_name}_input]
+    set buffered [odb::dbNet_create $block ${port_name}_input_net]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $buffered
     $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
