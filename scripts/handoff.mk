@@ -2,7 +2,7 @@
 
 # The views are built from the final layouts. The scan chains are stitched in
 # placement, so their stitch log is that stage's.
-HANDOFF_RELEASE ?= 1.4
+HANDOFF_RELEASE ?= 1.5
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHAN_DIR ?= $(BUILD)/flow/wdb_chan
 HANDOFF_TOP_DIR ?= $(BUILD)/flow/opuwo_wdb

@@ -288,7 +288,7 @@ if {$delay_count > 0} {
     lassign [location_of [lindex $loads 0]] x y
     set port_name [regsub -all {\W} [$in_bterm getName] _]
     set port_box [$in_bterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port_name}_input]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] ${port_name}_input]
     set buffered [odb::dbNet_create $block ${port_name}_input_net]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $buffered
@@ -296,6 +296,25 @@ if {$delay_count > 0} {
       [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
     set previous $buffered
+
+    # Repeat the wire to a distant chain start
+    # Repair leaves this net alone, because scan_in is a constant in the
+    # functional constraints, and across the partition (170 um) it reached
+    # 0.33 ns of slew at SS even from a BUFx4f.
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / double([$block getDbUnitsPerMicron])}]
+    set repeaters [expr {max(0, int(ceil($distance / $scan_repeater_spacing)) - 1)}]
+    for {set i 1} {$i <= $repeaters} {incr i} {
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] ${port_name}_repeat_$i]
+      set repeated [odb::dbNet_create $block ${port_name}_repeat_${i}_net]
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm Y] connect $repeated
+      $repeater setLocation [expr {$port_x + ($x - $port_x) * $i / ($repeaters + 1)}] \
+        [expr {$port_y + ($y - $port_y) * $i / ($repeaters + 1)}]
+      $repeater setPlacementStatus PLACED
+      set previous $repeated
+    }
     for {set i 0} {$i < $delay_count} {incr i} {
       set name "[regsub -all {\W} [$in_bterm getName] _]delay_$i"
       set cell [odb::dbInst_create $block $delay_master $name]
@@ -315,5 +334,5 @@ if {$delay_count > 0} {
 
   # Keep repair from removing the delay cells, which it sees as buffers
   set_dont_touch [get_cells $delay_cells]
-  puts "scan stitch: [llength $scan_chains] scan inputs behind a $port_buffer and $delay_count $scan_delay_cell each"
+  puts "scan stitch: [llength $scan_chains] scan inputs behind a $scan_port_buffer and $delay_count $scan_delay_cell each"
 }

@@ -32,6 +32,12 @@ report_worst_slack -min
 # both corners and all four partitions is made while that is smaller than
 # now. Each round routes its new nets before it extracts, and the repairs
 # below see the new clock.
+# A whole delay cell moves the spine's registers by about 26 ps at SS and 13 ps
+# at FF, so a gap of 10 to 15 ps at both corners had no move that made it
+# smaller. One more move gives the register delay cells another mix of the
+# threshold flavors of their footprint, which shifts the two corners by
+# different steps of a few ps. Each cell's flavors are tried in place one at a
+# time, and a mix is foretold as the sum of its cells' shifts.
 proc cell_delay {name} {
   set delay [dict create]
   foreach corner {slow fast} {
@@ -96,6 +102,48 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     dict set moves near_more [worst_gap [shifted_gaps $gaps $step $near_partitions]]
     dict set moves near_fewer [worst_gap [shifted_gaps $gaps $back $near_partitions]]
   }
+  set register_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match register_clock_delay* [$inst getName]] &&
+        [lsearch -exact $register_delay_flavors [[$inst getMaster] getName]] >= 0} {
+      lappend register_cells $inst
+    }
+  }
+  set steps {}
+  foreach inst $register_cells {
+    set present [[$inst getMaster] getName]
+    set cell_steps [dict create $present {slow 0 fast 0}]
+    foreach flavor $register_delay_flavors {
+      if {$flavor ne $present} {
+        $inst swapMaster [[ord::get_db] findMaster $flavor]
+        set trial [tree_gaps]
+        dict set cell_steps $flavor [dict create \
+          slow [expr {[dict get $gaps slow,u_chan0] - [dict get $trial slow,u_chan0]}] \
+          fast [expr {[dict get $gaps fast,u_chan0] - [dict get $trial fast,u_chan0]}]]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $present]
+    lappend steps $cell_steps
+  }
+  set mixes {{}}
+  foreach inst $register_cells {
+    set mixes [concat {*}[lmap mix $mixes {lmap flavor $register_delay_flavors {concat $mix [list $flavor]}}]]
+  }
+  foreach mix $mixes {
+    set shift {slow 0 fast 0}
+    foreach cell_steps $steps flavor $mix {
+      set shift [dict map {corner delay} $shift {expr {$delay + [dict get $cell_steps $flavor $corner]}}]
+    }
+    if {[dict get $shift slow] == 0 && [dict get $shift fast] == 0} {
+      continue
+    }
+    set back [dict map {corner delay} $shift {expr {-$delay}}]
+    set worst [worst_gap [shifted_gaps $gaps $back $all_partitions]]
+    if {![dict exists $moves register_flavors] || $worst < [dict get $moves register_flavors]} {
+      dict set moves register_flavors $worst
+      set best_mix $mix
+    }
+  }
   set best ""
   set best_worst [worst_gap $gaps]
   dict for {move worst} $moves {
@@ -128,6 +176,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     near_fewer {
       foreach name $near_delays {
         bypass_buffer $name
+      }
+    }
+    register_flavors {
+      foreach inst $register_cells flavor $best_mix {
+        $inst swapMaster [[ord::get_db] findMaster $flavor]
       }
     }
   }

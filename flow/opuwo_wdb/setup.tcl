@@ -67,6 +67,11 @@ for {set k 32} {$k < 40} {incr k} {
 set scan_delay_cell HB4xp67_ASAP7_75t_R
 set scan_delay_count 2
 
+# Buffers on the wire from each scan input port to its delay line
+# One stands at the port and one more every 60 um of the way.
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_repeater_spacing 60
+
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
 set port_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R \
@@ -97,7 +102,8 @@ set clock_delay_cell BUFx4f_ASAP7_75t_R
 set tree_delay_cells {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_delay_step 20
 set clock_delay_limit 8
-set balance_rounds 4
+set balance_rounds 6
+set register_delay_flavors {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
 set hold_margin 10
 set padded_partition_outputs {in_credit*}
 set partition_output_delay_cell HB2xp67_ASAP7_75t_R

@@ -72,6 +72,11 @@ set scan_branch_fanout 6
 set scan_delay_cell HB4xp67_ASAP7_75t_R
 set scan_delay_count 2
 
+# Buffers on the wire from each scan input port to its delay line
+# One stands at the port and one more every 60 um of the way.
+set scan_port_buffer BUFx4f_ASAP7_75t_R
+set scan_repeater_spacing 60
+
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
 set port_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R \
