@@ -111,6 +111,33 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ports: $delayed partition inputs delayed by one $partition_input_delay_cell"
+
+# Drive each partition's scan_en pin with a buffer of its own
+# The pin carries the partition's scan_en wire to its tree (about 29 fF), and
+# as one load of a leaf of the top's scan enable tree it reached 0.219 ns of
+# slew at SS against the view's 0.200 ns. The tree is held as built, since
+# scan_en is a constant in both modes' constraints and repair leaves it alone.
+set driven 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set iterm [$inst findITerm scan_en]
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $partition_scan_enable_cell -load_pins [get_pins "[$inst getName]/scan_en"] \
+    -buffer_name scan_enable_drive -net_name scan_enable_drive_net
+  $net setDoNotTouch $kept
+  incr driven
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_drive* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "ports: $driven partition scan_en pins driven by a $partition_scan_enable_cell each"
 write_hold_endpoints 5_1_grt $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}[run_hook hold_options]
 detailed_placement

@@ -109,6 +109,7 @@ set padded_partition_outputs {in_credit*}
 set partition_output_delay_cell HB2xp67_ASAP7_75t_R
 set delayed_partition_inputs {scan_in*}
 set partition_input_delay_cell BUFx2_ASAP7_75t_R
+set partition_scan_enable_cell BUFx4f_ASAP7_75t_R
 set slvt_swap_slack 30
 set setup_margin 10
 
