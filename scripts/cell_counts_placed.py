@@ -26,10 +26,10 @@ FILL = ("FILLER", "DECAP")
 # Cells that layout adds, by instance name
 ADDED = [
     ("hold_buffers", re.compile(r"hold\d+$")),
-    ("port_buffers", re.compile(r"(input|output)\d+$|\w+_input\d*$")),
-    ("clock_buffers", re.compile(r"clkbuf_\w+$|clkload\d+$|delaybuf_\d+$|\w+_clock_delay\d*$|clock_trunk_\w+$")),
     ("scan_cells", re.compile(r"scan_en_buffer_\d+_\d+$|scan_in_\d+_delay_\d+$|scan_in_\d+__(input|repeat_\d+)$|scan_delay\d*$|"
                              r"scan_enable_drive\d*$")),
+    ("port_buffers", re.compile(r"(input|output)\d+$|\w+_input\d*$")),
+    ("clock_buffers", re.compile(r"clkbuf_\w+$|clkload\d+$|delaybuf_\d+$|\w+_clock_delay\d*$|clock_trunk_\w+$")),
     ("repair_cells", re.compile(r"(rebuffer|split|load_slew|wire|remap|clone|max_cap|max_length)\d+$")),
 ]
 
