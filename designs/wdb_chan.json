@@ -62,7 +62,7 @@
    "+test=config +seed=8",
    "+test=deep +seed=9",
    "+test=counters +seed=10",
-   "+test=merge_stream,stalled_offer,write_rotation,apb_reset_access,merge_rotation,address_neighbors +seed=12"
+   "+test=directed +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

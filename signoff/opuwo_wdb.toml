@@ -816,7 +816,7 @@ fails = "bench:run/test=config,seed=8"
 
 [[fault]]
 patch = "tests/faults/dr21_apb_rules_reset.patch"
-fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,merge_rotation,address_neighbors,seed=12"
+fails = "bench:run/test=directed,seed=12"
 
 # The block cannot tell a held strobe from a new one, so the message model checks the rule
 [[fault]]

@@ -185,16 +185,16 @@ fails = "bench:run/test=random,seed=1"
 
 [[fault]]
 patch = "tests/faults/dr19_pick_pending.patch"
-fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,merge_rotation,address_neighbors,seed=12"
+fails = "bench:run/test=directed,seed=12"
 
 [[fault]]
 patch = "tests/faults/dr20_choice_kept.patch"
-fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,merge_rotation,address_neighbors,seed=12"
+fails = "bench:run/test=directed,seed=12"
 
 [[fault]]
 patch = "tests/faults/dr22_recent_merges.patch"
-fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,merge_rotation,address_neighbors,seed=12"
+fails = "bench:run/test=directed,seed=12"
 
 [[fault]]
 patch = "tests/faults/dr23_dropped_repicked.patch"
-fails = "bench:run/test=merge_stream,stalled_offer,write_rotation,apb_reset_access,merge_rotation,address_neighbors,seed=12"
+fails = "bench:run/test=directed,seed=12"
