@@ -129,7 +129,12 @@ SS and 20.1 ps at FF (*Whole sign-off from a clean clone*). On the layouts
 of release 1.2 (commit ed1a6e8) every port check keeps at least 23.4 ps
 (``scan_in`` hold in ``u_chan1`` at FF in the shift mode, the next being
 ``cs_offer`` hold at 29.5 ps), and the partitions' mean clock arrivals lie
-within 7.9 ps of the top's at SS and 6.8 ps at FF (*Release 1.2*).
+within 7.9 ps of the top's at SS and 6.8 ps at FF (*Release 1.2*). On the
+layouts of 1.5
+every port check keeps at least 27.9 ps (``cs_offer`` hold in ``u_chan2`` at
+FF in the shift mode), ``rst_n`` keeps 134.3 ps of setup, and the
+partitions' mean clock arrivals lie within 2.8 ps of the top's at SS and
+6.3 ps at FF (*Drain scheduler restarts and release 1.5*).
 
 Seven groups changed from the budgets before. A far partition's
 ``cfg_timeout`` took 602 ps in one layout, because the top's repair sizes its
@@ -203,3 +208,9 @@ both levels checks the first and, through the budgets, the rest.
 * Every ``csC_`` and ``phyC_`` port lies within 20 um of its partition pin, so
   the east partitions' ports follow the mirrored pin order.
 * Each crossbar output register lies in the spine half next to its partition.
+* The top's layout flow times the paths into each partition's ``rst_n`` and
+  ``cfg_*`` pins against the budget less 30 ps (the 20 ps margin and 10 ps for
+  the launching register's clock against the partition's mean), with a path
+  delay that adds back the timing view's setup arc at the pin. The view alone
+  leaves the partition's own slack behind the pin, so the top's repair had
+  no reason to keep these long wires fast.

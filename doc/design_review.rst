@@ -10,7 +10,7 @@ with a failing case were kept. Each row gives that case, the fix now in the
 *Opuwo-WDB specification* and the testbench run or flow run that covers it.
 Testbench runs are named by their plusargs, as the sign-off configurations list them.
 
-The failing case of every functional finding (DR1 to DR8 and DR14 to DR22) was
+The failing case of every functional finding (DR1 to DR8 and DR14 to DR23) was
 planted back into the design as a deliberate fault. Each fault is a patch in
 ``tests/faults/``, listed at the end of the sign-off configuration of the level
 that holds its logic: ``wdb_chan`` for the channel, ``opuwo_wdb`` for the APB
@@ -298,8 +298,10 @@ Drain scheduler and APB rules
 
 Directed tests written from the specification's selection rules and the
 integration notes' reset rules found four more faults in the RTL of release
-1.3. The four tests share one sign-off run, ``test=merge_stream,stalled_offer,write_rotation,apb_reset_access,seed=12``, and each also runs alone.
-Each fault is planted back as the RTL before its fix.
+1.3 and a fifth in 1.4. These directed tests, with ``address_neighbors`` (one
+beat for each line address bit, one bit away from an OPEN line), share one
+sign-off run, ``test=directed,seed=12``, and each also runs alone. Each fault
+is planted back as the RTL before its fix.
 
 .. list-table:: Findings of the selection and reset tests
    :header-rows: 1
@@ -324,7 +326,8 @@ Each fault is planted back as the RTL before its fix.
      - Both picks leave out lines with a write in the write register or a
        merge two or three cycles before.
      - ``dr19_pick_pending.patch`` (``wdb_chan``) takes every drained line
-       again.
+       again, and lets the restart pick take dropped lines (the fix of
+       DR23, which alone keeps such a channel offering).
    * - DR20
      - Choice kept behind a stalled offer
      - While the offer register was full, the choice and the pick behind it
@@ -360,17 +363,32 @@ Each fault is planted back as the RTL before its fix.
        write register. A line that has waited 6 cycles is still picked in
        order.
      - ``dr22_recent_merges.patch`` (``wdb_chan``) leaves out pending writes
-       only, as the first fix of DR19 did.
+       only, as the first fix of DR19 did, and lets the restart pick take
+       dropped lines (the fix of DR23). ``test=write_rotation`` now also
+       rewrites four lines of every channel for 160 cycles with no new line
+       arriving, longer than the 44 cycles that the liveness bound allows
+       there.
+   * - DR23
+     - Restarts in a rotation
+     - The restart pick starts at the bank group after the last offer, which
+       moves only when an offer is loaded. With three older lines of one bank
+       group merged in turn every second cycle beside younger candidates of
+       that group and a candidate of the next one, each restart took the
+       rotation line whose next write came two cycles later, and stage 3
+       dropped it, for as long as the writes went on. ``test=merge_rotation``
+       failed alone at cycle 194 on channel 0: no offer for 36 cycles while
+       line 1 had been a candidate since cycle 115. The other parity of the
+       restarts against the writes passed, and so did every other test.
+     - serious
+     - The restart pick leaves out every line whose choice a merge has
+       dropped since the last offer was loaded, until the next load or until
+       the selection holds neither a pick nor a choice. An offer may pass
+       over a line merged since the previous offer was loaded, and no other.
+     - ``dr23_dropped_repicked.patch`` (``wdb_chan``) lets the restart pick
+       take such lines again.
 
 Each patch fails the shared run in the faults check of its level's sign-off
 (*Planted faults of the design review*).
-
-Writes that keep reaching each new choice in the two cycles after its pick
-can still hold a channel's offers back, for example three lines merged in
-turn every second cycle. No fix is made for it, because a selection that
-keeps every line that has waited 6 cycles in order must pick such a line two
-cycles before the check that a write can fail (*Opuwo-WDB specification*,
-section Drain scheduler). It is listed among the open items of the README.
 
 Layout findings
 ===============

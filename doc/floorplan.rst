@@ -275,12 +275,16 @@ location, at most 24 pins a leaf buffer and 12 buffers a branch. Placement
 does not buffer ``scan_en`` before that, and repair buffers the tree's long
 upper nets afterwards to keep the slew limit.
 
-Each chain's scan input passes through two ``HB4xp67`` delay cells placed at
-its first flop. The scan input's budget counts from the mean clock arrival, so
-the first flop's clock comes later than the data by the derate of the clock
-path (about 45 ps at SS over a 270 ps tree). The flow times only the functional
-mode, in which ``scan_in`` is held, so hold repair never sees that path. The
-two cells add about 140 ps at SS and 70 ps at FF, against a 4.5 ns budget.
+Each chain's scan input passes through a port buffer at its port, a repeater
+every 60 um of the way, and two ``HB4xp67`` delay cells placed at its first
+flop. The scan input's budget counts from the mean clock arrival, so the first
+flop's clock comes later than the data by the derate of the clock path (about
+45 ps at SS over a 270 ps tree). The flow times only the functional mode, in
+which ``scan_in`` is held, so hold repair never sees that path and repair
+does not buffer its wire. The two cells add about 140 ps at SS and 70 ps at
+FF, against a 4.5 ns budget. The port buffer keeps the wire off the port, so
+that a partition's ``scan_in`` pin loads the top with one buffer's input
+(BUFx4f in the partition, BUFx2 at the top).
 
 .. table:: Scan chains
 

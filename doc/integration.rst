@@ -479,13 +479,11 @@ Release 1.4 mends the drain scheduler and carries the function of 1.3 (odd
 offer parity, ``ID`` 0x5744_4232) in its sources. Both levels were laid out
 again from the sources.
 
-* Offers keep the rules of *Opuwo-WDB interface*, section Offers, and now meet
-  its bounds: a line that has been a candidate for 6 cycles is not passed
-  over, and while ``csC_offer_valid`` is 0 an offer is presented within 12
-  cycles of a line becoming a candidate, unless merges keep reaching each new
-  choice. In 1.3, a line written in every cycle or every second cycle could
-  stop all other offers of its channel for as long as the writes went on, and
-  an offer presented after a stall could be a choice made before the stall.
+* In 1.3, a line written in every cycle or every second cycle could stop all
+  other offers of its channel for as long as the writes went on, and an offer
+  presented after a stall could be a choice made before the stall. 1.4 mends
+  both. Lines merged in turn can still stop a channel's offers in 1.4 (see
+  Release 1.5).
 * A line merged in the last three cycles can be offered up to two cycles
   later than in 1.3, and the first offer after a stall can come one cycle
   later. Neither changes the latency or the throughput targets.
@@ -514,5 +512,50 @@ from the 1.4 netlists.
 
 The latencies and power are sign-off's, as for release 1.2. The ``rst_n``
 margin is under the 20 ps that the budgets keep in hand but positive, so the
-partition's sign-off still covers it. The views of 1.4 come from ``make
-handoff`` at its commit; the hand-off files of 1.3 do not fit it.
+partition's sign-off still covers it.
+
+Release 1.5
+===========
+
+Release 1.5 mends the drain scheduler once more and keeps every other function
+of 1.4, ``ID`` 0x5744_4232 included. Both levels were laid out again from the
+sources.
+
+* Offers meet the bounds of *Opuwo-WDB interface*, section Offers, for every
+  pattern of writes. In 1.4, three lines merged in turn every second cycle
+  could stop every other offer of their channel for as long as the writes went
+  on. A line whose choice a merge has dropped is now skipped by the selection's
+  restarts until the next offer is loaded, so merges add at most a bounded
+  delay.
+* An offer may now pass over a line into which a beat was merged with its
+  lookup in or after the cycle that loaded the previous offer. Any other line
+  that has been a candidate for 6 cycles is offered in order, as before. A
+  command scheduler that relies on the order must allow for that exception.
+* Offers in consecutive cycles, the ingress and launch latency and the
+  throughput are unchanged.
+* The partition's ``scan_in`` pins now load the level above with one port
+  buffer, where in 1.4 they carried a wire across the partition (about
+  31 fF).
+
+Every hand-off file changes, since both levels were placed and routed anew,
+so replace all of them. The die, the partition's outline and every pin of
+both levels are unchanged, and the pin order check holds both final layouts
+to ``doc/pin_order.rst``. Scan patterns must be generated from the 1.5
+netlists.
+
+.. table:: Figures at the ports, release 1.5 against 1.4
+
+   ==========================================  ========================  ==================
+   Figure                                      1.5                       1.4
+   ==========================================  ========================  ==================
+   ``clk`` latency to the top's registers, SS  335.4 ps                  331.8 ps
+   ``clk`` latency to the top's registers, FF  192.1 ps                  190.0 ps
+   Partition ``clk`` latency, SS / FF          197.1 / 115.4 ps          191.9 / 116.5 ps
+   Least port margin to a budget, flat         27.9 ps                   8.5 ps (``rst_n``,
+                                                                         ``u_chan3``)
+   Power of the block (top's figure)           365.3 mW                  367.0 mW
+   Power of one partition                      86.8 mW                   87.2 mW
+   ==========================================  ========================  ==================
+
+The latencies and power are sign-off's, as for release 1.2.
+

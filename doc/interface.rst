@@ -184,11 +184,14 @@ after a reset. The drain condition and the order of offers are given in the
 pipelined over up to three cycles, the cycle in which an eligible line is
 presented is not fixed, and a testbench checks the order against a model that
 allows for that delay. A line that has been a candidate for 6 cycles is not
-passed over against that order, and while ``csC_offer_valid`` is 0 an offer is
-presented within 12 cycles of a line becoming a candidate. A merge that reaches
-a chosen line within two cycles of its choice adds 2 cycles to that delay, so
-merges that keep reaching each new choice hold offers back for as long as they
-go on (*Opuwo-WDB specification*, section Drain scheduler). An offer is new in a cycle when ``csC_offer_valid`` is 1
+passed over against that order, unless a beat was merged into it with its
+lookup in or after the cycle that loaded the channel's previous offer (the
+cycle before that offer became new) or, before the first offer, since the core
+reset. While ``csC_offer_valid`` is 0 an offer is presented within 12 cycles of
+a line becoming a candidate, plus 2 cycles for each choice that a merge drops
+in that time. A merge drops at most one choice, and while a line waits as a
+candidate, merges drop at most four choices of each other line (*Opuwo-WDB
+specification*, section Drain scheduler). An offer is new in a cycle when ``csC_offer_valid`` is 1
 and either was 0 or saw a handshake in the cycle before. These rules are exact:
 
 * A line becomes REPLAY in cycle *a* + 2 when ``phyC_alert`` was 1 in cycle

@@ -225,8 +225,9 @@ The selection takes three stages.
    =====  =========================================================================
    Stage  Work
    =====  =========================================================================
-   1      Drain condition and recent writes of every line, bank group by round
-          robin and, within it, the candidates with the lowest top rank digit
+   1      Drain condition and recent writes of every line (for a restart, also
+          the lines dropped since the last offer), bank group by round robin
+          and, within it, the candidates with the lowest top rank digit
    2      The oldest of those by every rank digit, against the present ranks
    3      Check against the present line states, the drain condition and pending
           writes, then load the offer register
@@ -240,14 +241,10 @@ any, a replay offer.
 
 Both picks of stage 1 leave out the lines written in the three cycles before:
 a line with a write in the write register, and a line merged two or three
-cycles before. Without that, lines that take a write every few cycles would be
-chosen and then dropped by their next write in turn, while older candidates
-wait. The pick does not use the lookup stage's address compare, which would
-lengthen its path, so it can take a line merged in the same cycle, and stage
-3 checks that line like any other. A line left out for a recent write has
-been a candidate for at most 2 cycles when the pick is made, and an offer is
-presented 3 cycles after its pick, so a line that has been a candidate for 6
-cycles is never passed over.
+cycles before. Without that, a line that takes a write every few cycles would
+be chosen and then dropped by its next write. The pick does not use the lookup
+stage's address compare, which would lengthen its path, so it can take a line
+merged in the same cycle, and stage 3 checks that line like any other.
 
 The round-robin pointer moves only when the offer register is loaded, to the
 bank group of that offer. Stage 2 compares every rank digit with the present
@@ -258,18 +255,33 @@ taken from the bank group after the last one offered, with the present replay
 class. That happens when stage 3 drops the choice (a merge to the line is in
 the lookup stage or the write register, the replay class changed, or the line
 is no longer a candidate), and also when the offer register is full and not
-being accepted or the core does not run. A dropped line is not in the second
-pick's set, and a choice that waits behind a presented offer is picked again
-from the present state. The next choice is checked two cycles later, so an
-offer is presented 3 cycles after its pick, whatever the stall before it.
+being accepted or the core does not run. A choice that waits behind a
+presented offer is picked again from the present state. The next choice is
+checked two cycles later, so an offer is presented 3 cycles after its pick,
+whatever the stall before it.
 
-A write that reaches the chosen line in the two cycles after its pick still
-drops the choice, and each drop delays the next offer by 2 cycles. Writes to
-several lines of the channel that keep reaching each new choice in this way,
-for example three lines merged in turn every second cycle, hold back the
-channel's offers for as long as they go on. A selection that kept every line
-that has waited 6 cycles in order could not prevent that either, because such
-a line must be picked two cycles before the check that a write can fail.
+The second pick also leaves out every line whose choice a merge has dropped
+since the last offer was loaded. Because the second pick always starts from
+the bank group after the last one offered, lines merged in turn (for example
+three lines merged in turn every second cycle) would otherwise each be chosen
+just before their next write, one after another, for as long as the writes go
+on. With the set, each line of such a rotation is dropped once and then
+skipped, and the next candidate in order is offered. The set empties when an
+offer is loaded, and also when the selection holds neither a pick nor a
+choice, as it does when the last pick found no line, for example because
+every line that the second pick could take is in the set. The stage 1 pick that follows takes every line again, so writes
+that reach only lines of the set cannot stop the selection either. A line in
+the set has taken a merge since the previous offer was loaded, and it is the
+only kind of line that an offer can pass over against the drain order.
+
+Each choice that a merge drops delays the next offer by 2 cycles. A merge
+drops at most one choice, since stage 3 sees it for two cycles and the choice
+that follows a drop is checked two cycles later. While a line waits as a candidate,
+merges drop at most four choices of each other line: two before the set
+empties and two after, where the second of each pair needs a merge into the
+same line within two cycles of the first. A line that has been a candidate
+for 6 cycles and has taken no merge since the last offer was loaded is
+picked within 3 cycles of its turn, so it is never passed over.
 
 Offers can be presented in consecutive cycles while ``csC_offer_ready`` stays
 high. When every candidate lies in one bank group, the worst case is one offer

@@ -76,6 +76,8 @@ The records named in the last column, by their titles, hold the paths, the diagn
    61   opuwo_wdb     routed        +70.0 ps    0          +10.1 ps  0         0      34,656    Drain scheduler repair and 1.4
    62   wdb_chan      sign-off      +13.5 ps    0          +0.9 ps   0         pass   33,377    Drain scheduler repair and 1.4
    63   opuwo_wdb     sign-off      +72.4 ps    0          +8.5 ps   0         pass   34,656    Drain scheduler repair and 1.4
+   64   wdb_chan      sign-off      +18.9 ps    0          +8.6 ps   0         pass   32,911    Drain scheduler restarts, 1.5
+   65   opuwo_wdb     sign-off      +85.4 ps    0          +7.4 ps   0         pass   35,062    Drain scheduler restarts, 1.5
    ===  ============  ============  ==========  =========  ========  ========  =====  ========  ===========================
 
 Synthesis slack is the synthesis tool's estimate with wires, a clock tree and
@@ -176,4 +178,11 @@ function in the sources, laid out anew (run 9 of *Drain scheduler repair and
 figures, and rows 62 and 63 the whole sign-offs of those layouts in the
 development build, both SIGNOFF PASS with ``--record``, which renewed both
 levels' rows of ``runs/signoff.csv``. The eight layout runs before them are
+in that record. Their cells leave out the spare cells, as in rows 42 to 45.
+
+Rows 64 and 65 are 1.5, the drain scheduler's restarts mended and both levels
+laid out anew (run 12 of *Drain scheduler restarts and release 1.5*, layouts
+of commit a773388), the whole sign-offs of those layouts in the
+development build, both SIGNOFF PASS with ``--record``, which renewed both
+levels' rows of ``runs/signoff.csv``. The eleven layout runs before them are
 in that record. Their cells leave out the spare cells, as in rows 42 to 45.

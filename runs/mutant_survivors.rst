@@ -159,3 +159,32 @@ merges into each line index in turn, every second cycle and beside waiting
 candidates, and writes an address one bit away from an OPEN line's; that
 test is not written yet, and the three are listed among the open items of
 the README.
+
+Survivors of 1.5
+================
+
+On the RTL of 1.5 the partition's draw is the same as on 1.4 and catches 26
+of 30 mutants (86.7%) and 19 of 20 of the control draw (95%), with mutants
+12, 20, 23, 27 and 100 left, as in the table above. The top's draw catches 29
+of 30 (96.7%) and 19 of 20 of the control draw (95%), with mutants 25 and 101
+left, as on 1.4. These figures are from the whole sign-offs in rows 64 and 65
+of the runs table.
+
+Mutants 23 and 27 now have a test that catches them. The drain scheduler
+holds its own lookup compare to the line directory's merge decision in every
+lookup (assertion ``merge_seen_as_merge``), and the directed test
+``address_neighbors`` sends, on every channel, a beat one bit away from an
+OPEN line for each of the 38 line address bits, each followed by a merge into
+that line. With mutant 23 written by hand the shared directed run fails on
+the assertion, in ``address_neighbors`` only, and with mutant 27 already in
+``merge_stream``. The sign-off's mutants check runs the RTL without its
+assertions, and at the ports both mutants change only how long a line waits
+before its pick (two cycles at most), which the interface leaves free. They
+therefore stay survivors in its report, caught by the testbench only when
+the assertions run.
+
+Mutant 25 of the top is still open. It makes one line's decode of the older
+merge register in ``u_chan3`` match the line whose number differs in bit 5,
+so that line, rather than the merged one, is left out of the picks for one
+cycle. Neither the assertion nor any port check sees it, because that shift
+lies inside the selection delay that the interface allows.

@@ -183,3 +183,30 @@ runs table caught every planted fault: 16 of 16 at the partition and
 
 The shared run stops at its first failure, so the four directed tests were
 also run alone on the RTL before each fix (*Drain scheduler repair and 1.4*).
+
+Faults of 1.5
+=============
+
+1.5 plants DR23 of the *Opuwo-WDB design review*. Its fix, the restart set,
+alone keeps a channel offering, so the patches of DR19 and DR22 now take the
+set out as well, and the six directed tests share one run under the short
+name ``directed``, which the sign-off's cut of run names at about 100
+characters left whole. The whole sign-offs of rows 64 and 65 of the runs
+table caught every planted fault: 17 of 17 at the partition and 5 of 5 at
+the top.
+
+.. table:: Faults of the directed run on 1.5 and their first failures
+
+   =======  =============================  =====  ========================================================
+   Finding  Patch                          Level  First failure of bench:run/test=directed,seed=12
+   =======  =============================  =====  ========================================================
+   DR19     ``dr19_pick_pending``          chan   liveness, channel 1 at cycle 135
+   DR20     ``dr20_choice_kept``           chan   order, channel 0 at cycle 2910
+   DR21     ``dr21_apb_rules_reset``       top    ``assert_setup_then_access``
+   DR22     ``dr22_recent_merges``         chan   liveness, channel 0 at cycle 6919 (44 cycles)
+   DR23     ``dr23_dropped_repicked``      chan   liveness, channel 0 at cycle 17374 (36 cycles)
+   =======  =============================  =====  ========================================================
+
+The cycles are those of the testbench before its power-up reset grew from 12
+to 48 cycles (commit e8aaeba), which moves them by 36 to 40 cycles. The
+sign-off's faults check ran on the later testbench.

@@ -7,19 +7,19 @@ opuwo_wdb,bench_ingress_latency_ch2_cycles,4
 opuwo_wdb,bench_ingress_latency_ch3_cycles,5
 opuwo_wdb,bench_ingress_latency_cycles,5
 opuwo_wdb,bench_launch_latency_cycles,5
-opuwo_wdb,cell_area_um2,4719.46
+opuwo_wdb,cell_area_um2,4740.96
 opuwo_wdb,core_area_um2,70029
 opuwo_wdb,die_area_um2,71640.7
 opuwo_wdb,excepted_endpoints,672
 opuwo_wdb,exceptions,10
-opuwo_wdb,hold_slack_ns,0.008535
+opuwo_wdb,hold_slack_ns,0.007354
 opuwo_wdb,max_delays_ns,1
 opuwo_wdb,period_ns,1
-opuwo_wdb,power_mw,367.006
-opuwo_wdb,setup_slack_ns,0.072424
+opuwo_wdb,power_mw,365.306
+opuwo_wdb,setup_slack_ns,0.085393
 opuwo_wdb,synth_cells,21889
 opuwo_wdb,timed_endpoints,36200
-opuwo_wdb,wire_length_um,304473
+opuwo_wdb,wire_length_um,304072
 opuwo_wdb_eco,bench_channel_drain_gbps,32
 opuwo_wdb_eco,bench_ingress_gbps,128
 opuwo_wdb_eco,bench_ingress_latency_ch0_cycles,5
@@ -75,18 +75,18 @@ wdb_chan,bench_ingress_latency_ch2_cycles,4
 wdb_chan,bench_ingress_latency_ch3_cycles,5
 wdb_chan,bench_ingress_latency_cycles,5
 wdb_chan,bench_launch_latency_cycles,5
-wdb_chan,cell_area_um2,5161.71
+wdb_chan,cell_area_um2,5121.5
 wdb_chan,core_area_um2,12921.8
 wdb_chan,die_area_um2,13419.7
 wdb_chan,excepted_endpoints,8
 wdb_chan,exceptions,4
-wdb_chan,hold_slack_ns,0.000863
+wdb_chan,hold_slack_ns,0.008593
 wdb_chan,period_ns,1
-wdb_chan,power_mw,87.1912
-wdb_chan,setup_slack_ns,0.013548
-wdb_chan,synth_cells,25760
-wdb_chan,timed_endpoints,31604
-wdb_chan,wire_length_um,387275
+wdb_chan,power_mw,86.8157
+wdb_chan,setup_slack_ns,0.018946
+wdb_chan,synth_cells,26120
+wdb_chan,timed_endpoints,31796
+wdb_chan,wire_length_um,395923
 wdb_chan_eco,bench_channel_drain_gbps,32
 wdb_chan_eco,bench_ingress_gbps,128
 wdb_chan_eco,bench_ingress_latency_ch0_cycles,5
